@@ -1,0 +1,437 @@
+=====================================
+Halfbeak-REND engine: interface
+=====================================
+
+The engine renders the reference image of a mask one 8x8-pixel tile at a time.
+The edge sorter sends each tile as a list of signed half-edges on the ``edge_``
+stream. For every pixel the engine sums, over the tile's half-edges, an
+edge-integral sample looked up by the pixel's perpendicular offset and
+along-edge position, interpolated between two angle bins. The output stage
+scales each sum to a 12-bit gray level and sends the tile as 16 beats of four
+pixels on the ``pix_`` stream. Sample tables, gain and offset are loaded over
+APB.
+
+This document gives everything seen at the ports and registers. The Python
+reference model in ``model/`` implements the arithmetic below bit for bit, and
+the testbench checks the RTL against it.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock, 889 ps
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low, asserted asynchronously
+   * - ``edge_tdata[63:0]``
+     - in
+     - clk
+     - one half-edge record
+   * - ``edge_tvalid``
+     - in
+     - clk
+     - AXI4-Stream valid
+   * - ``edge_tlast``
+     - in
+     - clk
+     - last beat of a tile
+   * - ``edge_tuser``
+     - in
+     - clk
+     - on a beat with ``edge_tlast``: the beat carries no record
+   * - ``edge_tready``
+     - out
+     - clk
+     - AXI4-Stream ready
+   * - ``pix_tdata[63:0]``
+     - out
+     - clk
+     - four pixels, pixel 4b+i in bits 16i+11:16i, bits 16i+15:16i+12 zero
+   * - ``pix_tvalid``
+     - out
+     - clk
+     - AXI4-Stream valid
+   * - ``pix_tlast``
+     - out
+     - clk
+     - on the beat that carries pixel 63
+   * - ``pix_tready``
+     - in
+     - clk
+     - AXI4-Stream ready
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - pclk
+     - APB3 control
+   * - ``apb_paddr[11:0]``
+     - in
+     - pclk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - pclk
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - pclk
+     - ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - pclk
+     - the access failed and had no effect
+   * - ``scan_en``
+     - in
+     - clk, pclk
+     - scan shift enable; 0 in functional mode
+   * - ``scan_mode``
+     - in
+     -
+     - test mode; bypasses the reset synchronizers; 0 in functional mode
+   * - ``scan_in[15:0]``
+     - in
+     - clk, pclk
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - clk, pclk
+     - scan chain outputs; 0 in the RTL, connected when the chains are stitched
+
+Both streams follow the AXI4-Stream rules: a beat moves in a cycle where valid
+and ready are both high, and the source holds data, ``tlast`` and ``tuser``
+steady while valid is high and ready is low. Ports that the tables do not name
+(``TKEEP``, ``TSTRB``, ``TID``, ``TDEST``) are absent, and every beat is a full
+64-bit word.
+
+Half-edge records
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - ``ex``
+     - endpoint x, signed Q6.8, in tile pixel units
+   * - 27:14
+     - ``ey``
+     - endpoint y, signed Q6.8
+   * - 39:28
+     - ``ux``
+     - unit direction x, signed Q1.10
+   * - 51:40
+     - ``uy``
+     - unit direction y, signed Q1.10
+   * - 59:52
+     - ``frac``
+     - angle fraction, unsigned, in 1/256 of a bin
+   * - 62:60
+     - ``bin``
+     - angle bin, 0 to 7
+   * - 63
+     - ``sign``
+     - 1 subtracts the term from the sum
+
+A tile is the sequence of beats up to and including the beat with
+``edge_tlast`` high. A beat with both ``edge_tlast`` and ``edge_tuser`` high
+carries no record, so an empty tile (E = 0) is a single such beat, and a tile
+may also end with one after its records. ``edge_tuser`` is ignored on beats
+without ``edge_tlast``.
+
+A tile holds at most 256 records. Of a longer tile the first 256 records are
+rendered; the rest, up to ``edge_tlast``, are accepted and dropped. The tile
+then sets ``STATUS.OVERLONG`` and increments ``OVERLONG_COUNT`` once. A
+closing beat with ``edge_tuser`` carries no record, so 256 records followed by
+one are not over-long.
+
+Rendering
+=========
+
+Pixel n (0 to 63) of a tile lies in column n mod 8 and row n div 8, with its
+centre at (column + 0.5, row + 0.5) in tile pixel units. For each pixel and
+each record the engine forms, with exact integer arithmetic on the raw field
+values:
+
+1. ``dx = px - ex`` and ``dy = py - ey``, where ``px = 256*column + 128`` and
+   ``py = 256*row + 128`` (Q7.8, 15 bits signed).
+2. The perpendicular offset ``d = dy*ux - dx*uy`` and the along-edge position
+   ``t = dx*ux + dy*uy`` (Q9.18, 28 bits signed).
+3. The indexes ``id = clamp(floor(d / 2^16), -8, 7) + 8`` and
+   ``it = clamp(floor(t / 2^16), -8, 7) + 8``. Each covers -2.00 to +1.75
+   pixels in quarter-pixel steps and saturates beyond, so an offset of +3
+   pixels reads index 15 and never wraps.
+4. The samples ``sb = S(bin, id, it)`` and ``sb1 = S((bin + 1) mod 8, id, it)``
+   from the tables (signed Q1.14, 16 bits). Bin 7 pairs with bin 0.
+5. The interpolated sample ``s = sb + rne((sb1 - sb) * frac / 256)``, where
+   ``rne`` rounds to the nearest integer and a tie (a product that is an odd
+   multiple of 128) to the even one. ``s`` lies between ``sb`` and ``sb1``
+   inclusive, so it fits 16 bits.
+6. The term, ``s`` or ``-s`` by ``sign``, is added to a 24-bit two's
+   complement sum (Q9.14) that starts at 0 for every pixel and wraps modulo
+   2^24.
+
+After the tile's last record the output stage computes, from the sum ``acc``,
+the unsigned ``GAIN`` (Q12.4) and the signed ``OFFSET``:
+
+``gray = clamp(floor((acc * GAIN + 2^17) / 2^18) + OFFSET, 0, 4095)``
+
+so the product is rounded half up to a whole gray level before the offset is
+added. With ``GAIN = 0x0010`` (1.0) a sum of 1.0 gives gray level 1, and a
+gain of 4000.0 maps a fully covered pixel (sum 1.0) to 4000. An empty tile
+gives ``clamp(OFFSET, 0, 4095)`` for every pixel. The sum wraps only when
+every one of 256 terms is +2.0 (a sample of -2.0 with ``sign`` set), and it
+then reads -512.0; the model wraps it the same way.
+
+Sample tables
+-------------
+
+Each lane holds a full copy of the tables in two macros of 256 words of 64
+bits: the even macro holds bins 0, 2, 4 and 6, the odd macro bins 1, 3, 5 and
+7. Sample ``S(bin, id, it)`` lies in the macro of parity ``bin[0]``, at word
+``{bin[2:1], id[3:0], it[3:2]}`` and bits ``16*it[1:0] + 15 : 16*it[1:0]``.
+Software writes and reads the tables through ``TABLE_ADDR`` (``PARITY`` =
+``bin[0]``, ``WORD`` as above) and the data registers. A write goes to that
+word in every lane; a read names one lane, so that every copy can be checked.
+The tables are not reset, and their contents after power-up are undefined.
+
+Pixel stream
+============
+
+Each tile gives 16 beats in tile order. Beat b carries pixels 4b to 4b+3,
+pixel 4b+i in bits 16i+11:16i, with bits 16i+15:16i+12 zero. ``pix_tlast`` is
+high on beat 15 only. Tiles leave in the order in which they arrived, empty
+tiles included.
+
+Registers
+=========
+
+Registers sit on the APB bus at 32-bit aligned byte offsets. Every access
+crosses into the core clock domain and back, so ``apb_pready`` rises a few
+cycles of each clock after the access phase begins (about 6 ``pclk`` cycles
+with the clocks of the specification). Bits not named read as 0 and ignore
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 14 10 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``RUN``: 1 lets the engine take new tiles
+   * - 0x004
+     - ``STATUS``
+     - RO, bit 1 W1C
+     - 0
+     - bit 0 ``IDLE``; bit 1 ``OVERLONG``, sticky
+   * - 0x008
+     - ``OVERLONG_COUNT``
+     - RO
+     - 0
+     - bits 15:0, over-long tiles, saturating at 0xFFFF
+   * - 0x00C
+     - ``CONFIG``
+     - RO
+     - LANES
+     - bits 2:0 ``LANES`` (4, or 3)
+   * - 0x010
+     - ``GAIN``
+     - RW, idle only
+     - 0x0010
+     - bits 15:0, unsigned Q12.4
+   * - 0x014
+     - ``OFFSET``
+     - RW, idle only
+     - 0
+     - bits 12:0, signed gray levels
+   * - 0x020
+     - ``TABLE_ADDR``
+     - RW, idle only
+     - 0
+     - bits 7:0 ``WORD``, bit 8 ``PARITY``, bits 11:10 ``LANE``
+   * - 0x024
+     - ``TABLE_WDATA_LO``
+     - RW, idle only
+     - 0
+     - bits 31:0 of the next table word
+   * - 0x028
+     - ``TABLE_WDATA_HI``
+     - WO, idle only
+     -
+     - a write stores a table word (below); reads return 0
+   * - 0x02C
+     - ``TABLE_RDATA_LO``
+     - RO, idle only
+     -
+     - a read fetches a table word and returns bits 31:0
+   * - 0x030
+     - ``TABLE_RDATA_HI``
+     - RO, idle only
+     -
+     - returns bits 63:32 of the fetched word
+
+``STATUS.IDLE`` is 1 when ``RUN`` is 0 and the engine holds no tile: none is
+partly received, waiting, rendering or in the output FIFO, and ``pix_tvalid``
+is low. Writing 1 to ``STATUS.OVERLONG`` clears it and ``OVERLONG_COUNT``.
+
+The macros have no write mask, so a table word is written in two steps. A
+write to ``TABLE_WDATA_LO`` stages the low half. A write to ``TABLE_WDATA_HI``
+then writes ``{PWDATA, TABLE_WDATA_LO}`` to word ``WORD`` of the macro
+``PARITY`` in every lane and increments ``{PARITY, WORD}`` as one 9-bit number
+that wraps from 511 to 0. A read of ``TABLE_RDATA_LO`` fetches word ``WORD`` of
+macro ``PARITY`` of lane ``LANE`` into a 64-bit holding register and returns
+its low half; a read of ``TABLE_RDATA_HI`` returns the high half of the
+holding register and increments ``{PARITY, WORD}`` the same way. A whole table
+(512 words) therefore loads with one write of ``TABLE_ADDR`` and 1,024 data
+writes.
+
+An access gets ``apb_pslverr`` with no effect and read data 0 when:
+
+- its offset is not in the table above;
+- it is to an idle-only register while ``STATUS.IDLE`` is 0 (it then neither
+  stages, nor writes, nor increments the address);
+- it reads ``TABLE_RDATA_LO`` with ``LANE`` at or above the number of lanes;
+- the core is in reset (``rst_n`` low, or its synchronizer not yet released).
+
+Writes to read-only registers and fields are ignored without an error.
+
+Operation
+=========
+
+Software loads the tables, ``GAIN`` and ``OFFSET`` while the engine is
+stopped, then sets ``RUN``. While ``RUN`` is 1 the engine takes tiles whenever
+it has a free edge buffer, renders each as soon as the previous one has been
+issued, and sends its beats as the comparator accepts them. With
+``pix_tready`` held high a tile of E records takes 16E cycles of rendering
+(22E with three lanes), and tiles follow each other with no gap.
+
+To change settings, software clears ``RUN`` and polls ``STATUS.IDLE``. After
+``RUN`` falls the engine receives the rest of a tile that it has begun, renders
+and sends every tile that it has accepted, and then reports idle. It takes no
+new tile until ``RUN`` is set again. Because ``GAIN``, ``OFFSET`` and the
+tables can change only while the engine is idle, every accepted tile is
+rendered with the settings in force when it was accepted.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - APB write or read of ``GAIN``, ``OFFSET`` or a table register while
+       the engine is rendering, receiving or sending
+     - ``apb_pslverr``, no effect, read data 0
+   * - ``CTRL``, ``STATUS``, ``OVERLONG_COUNT``, ``CONFIG`` while rendering
+     - carried out normally
+   * - ``RUN`` cleared while a tile is half received
+     - the tile is received to its ``edge_tlast``, rendered and sent; then
+       ``IDLE``
+   * - ``RUN`` set again before ``IDLE``
+     - the engine goes on as if ``RUN`` had not been cleared
+   * - ``TABLE_WDATA_HI`` written twice without a new ``TABLE_WDATA_LO``
+     - both words get the same low half
+   * - ``TABLE_RDATA_HI`` read without a ``TABLE_RDATA_LO`` read
+     - returns the high half of the last word fetched (0 after reset) and
+       increments the address
+   * - an over-long tile arrives while ``OVERLONG`` is being cleared
+     - the order is free: the bit and the count may or may not show that tile
+   * - empty tile between two tiles, with or without back-pressure
+     - its 16 beats leave after the previous tile's and before the next
+       tile's; nothing is lost
+   * - ``pix_tready`` low for any time
+     - nothing is lost; the engine stops taking tiles once both edge buffers
+       are full and its FIFO room is reserved
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a synchronizer of
+its own. The asynchronously asserted copy only forces the port handshakes
+low; every other register is reset by a copy that is both asserted and
+released on the clock, two cycles after the first. This keeps a reset edge
+close to a clock edge from glitching a closed clock gate or splitting one
+table write between its error bit and its write enable. The clock must run
+while a reset is asserted; a reset pulse of any width is stretched to at least
+two cycles inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - ``edge_tready`` and ``pix_tvalid`` go low at once and stay low until
+       the core is released. Edge buffers are emptied, a tile in flight is
+       dropped, the output FIFO is flushed. ``CTRL``, ``GAIN``, ``OFFSET``,
+       ``TABLE_ADDR``, the staging and holding registers, ``OVERLONG`` and
+       ``OVERLONG_COUNT`` return to their reset values; the tables keep
+       their contents. APB accesses that meet the core in reset end with
+       ``apb_pslverr`` and no effect; none hangs, and no write that was done
+       is reported as failed. After release ``RUN`` is 0, so the engine takes
+       no tile until software sets it.
+   * - ``presetn`` alone
+     - ``apb_pready`` goes low at once. The APB slave and both halves of the
+       clock-crossing handshake return to idle. Rendering and the core's
+       registers go on. An access that ``presetn`` cuts may be done or not.
+
+The engine cannot tell the rest of a cut tile from a new one, so the edge
+sorter and the comparator must be reset with ``rst_n``. An access that begins
+in the first cycles after a reset is released is carried out normally, or (for
+APB, while the core half still sees ``rst_n``) ends with ``apb_pslverr`` and no
+effect.
+
+Timing
+======
+
+With ``pix_tready`` high a tile's overhead is the time from its render start
+to its last accepted beat, less 16E cycles (22E with three lanes). Its render
+start is the later of the cycle after its last beat is accepted and the end of
+the previous tile's issue time, where a tile's issue time is 16E cycles (22E)
+from its render start, or 16 (22) cycles for an empty tile. An empty tile's
+overhead counts from the later of its render start and the previous tile's
+last beat, since its beats must follow those. The overhead is at most 29
+cycles for every tile, empty or not.
+
+Test mode
+=========
+
+In scan shift ``scan_mode`` and ``scan_en`` are 1, both clocks run at 200 MHz,
+every clock gate is open through its test enable, and the reset synchronizers
+are bypassed. The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``; the
+chain list is written with the layout. In functional mode both inputs must be
+0.
