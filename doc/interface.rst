@@ -232,8 +232,9 @@ Registers
 
 Registers sit on the APB bus at 32-bit aligned byte offsets. Every access
 crosses into the core clock domain and back, so ``apb_pready`` rises a few
-cycles of each clock after the access phase begins (about 6 ``pclk`` cycles
-with the clocks of the specification). Bits not named read as 0 and ignore
+cycles of each clock after the access phase begins. With the clocks of the
+specification an access takes 5 ``pclk`` cycles from its setup phase to its
+end on an idle bus, and 7 back to back. Bits not named read as 0 and ignore
 writes.
 
 .. list-table::
@@ -253,7 +254,7 @@ writes.
    * - 0x004
      - ``STATUS``
      - RO, bit 1 W1C
-     - 0
+     - 0x1
      - bit 0 ``IDLE``; bit 1 ``OVERLONG``, sticky
    * - 0x008
      - ``OVERLONG_COUNT``
@@ -367,8 +368,9 @@ Where requests meet
    * - ``TABLE_RDATA_HI`` read without a ``TABLE_RDATA_LO`` read
      - returns the high half of the last word fetched (0 after reset) and
        increments the address
-   * - an over-long tile arrives while ``OVERLONG`` is being cleared
-     - the order is free: the bit and the count may or may not show that tile
+   * - an over-long tile is recorded in the cycle in which a write of 1
+       clears ``OVERLONG``
+     - the clear acts first: ``OVERLONG`` reads 1 and ``OVERLONG_COUNT`` 1
    * - empty tile between two tiles, with or without back-pressure
      - its 16 beats leave after the previous tile's and before the next
        tile's; nothing is lost
@@ -413,7 +415,11 @@ The engine cannot tell the rest of a cut tile from a new one, so the edge
 sorter and the comparator must be reset with ``rst_n``. An access that begins
 in the first cycles after a reset is released is carried out normally, or (for
 APB, while the core half still sees ``rst_n``) ends with ``apb_pslverr`` and no
-effect.
+effect. The core is released 3 to 4 ``clk`` cycles after ``rst_n`` rises, and
+an APB access whose setup phase comes 2 ns or more after that is always
+served. An access served after a core reset uses the reset values of
+``TABLE_ADDR`` and the staging register, so a ``TABLE_WDATA_HI`` write that
+straddles a core reset writes ``{PWDATA, 0}`` to word 0 of the even macro.
 
 Timing
 ======
