@@ -1,0 +1,20 @@
+# Picture of the placed layout
+
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+read_def $::env(DEF_FILE)
+
+# Cells, macros, pins and blockages; no power grid
+gui::fit
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $area -width 800 $::env(PICTURE)

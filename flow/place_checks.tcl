@@ -1,0 +1,171 @@
+# Timing report and checks after global placement
+# Any failure here stops the flow.
+
+set block [ord::get_db_block]
+set failures {}
+
+# Timing
+# Parasitics are estimated from the global placement; the report is taken
+# at the slow corner.
+set report $::env(REPORTS_DIR)/place_timing.rpt
+set summary [open $report w]
+puts $summary "Setup after global placement, slow corner, estimated parasitics"
+puts $summary [format "%-14s %12s %12s %10s" "Clock" "Worst (ps)" "TNS (ps)" "Failing"]
+foreach clock_name [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  set worst [find_timing_paths -path_group $clock_name -path_delay max -corner slow -sort_by_slack]
+  if {[llength $worst] == 0} {
+    continue
+  }
+  set failing [find_timing_paths -path_group $clock_name -path_delay max -corner slow \
+    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set tns 0
+  foreach path_end $failing {
+    set tns [expr {$tns + [$path_end slack]}]
+  }
+  puts $summary [format "%-14s %12.1f %12.1f %10d" $clock_name \
+    [expr {[[lindex $worst 0] slack] * 1e12}] [expr {$tns * 1e12}] [llength $failing]]
+}
+puts $summary "All groups, the delay limits on crossings and resets included:"
+close $summary
+report_tns -max >> $report
+report_wns -max >> $report
+report_worst_slack -max >> $report
+report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $report
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $report
+puts "Placement timing in $report"
+
+# Constraints
+# Every endpoint must be timed and every register clocked.
+with_output_to_variable setup_log {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+if {[regexp {Warning} $setup_log]} {
+  puts $setup_log
+  lappend failures "check_setup found gaps in the constraints"
+}
+
+# A constraint that matches nothing is only a warning when it is read, so
+# the constraints are read once more and any warning fails.
+with_output_to_variable sdc_log {
+  read_sdc $::env(CONSTRAINTS_SDC)
+}
+if {[regexp {WARNING} $sdc_log]} {
+  puts $sdc_log
+  lappend failures "reading $::env(CONSTRAINTS_SDC) gave warnings"
+}
+
+# Macros
+# Fixed, inside the core, on the row grid, in an orientation that keeps
+# their M4 pins along M4, and clear of each other's halos.
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend failures "macro $name is not fixed"
+  }
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    lappend failures "macro $name has orientation [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0
+      || ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
+    lappend failures "macro $name is off the row grid"
+  }
+  set halo [$inst getHalo]
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] - [$halo xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] + [$halo xMax]
+        && [$box yMin] - [$halo yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] + [$halo yMax]} {
+      lappend failures "macro $name overlaps [$other getName] or its halo"
+    }
+  }
+}
+
+# Supplies
+# Every supply pin of every instance is on a supply net.
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      if {$unconnected < 10} {
+        puts "Unconnected supply: [$inst getName] [[$iterm getMTerm] getName]"
+      }
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  lappend failures "$unconnected supply pins are not on a supply net"
+}
+
+# Scan
+# Only the reset synchronizers keep flops without a scan form, and every
+# scan flop has its scan input and takes scan_en through buffers and an
+# even number of inverters.
+proc driving_port {net} {
+  set inverted 0
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    switch -glob [[$driver getMaster] getName] {
+      BUF*    { }
+      INV*    { set inverted [expr {!$inverted}] }
+      default { return "" }
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq "NULL" || $inverted} {
+    return ""
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master] && !([string match DFFASRHQN* $master] && [string match u_rst_sync_* $name])} {
+    lappend failures "flop $name ($master) is outside the scan chains"
+  } elseif {[string match SDF* $master]} {
+    set enable_net [[$inst findITerm SE] getNet]
+    if {[driving_port $enable_net] ne "scan_en" || [[$inst findITerm SI] getNet] eq "NULL"} {
+      set drivers [lmap iterm [$enable_net getITerms] {
+        expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]}
+      }]
+      lappend failures "scan flop $name is not stitched (SE on [$enable_net getName], driven by $drivers)"
+    }
+  }
+}
+
+if {[llength $failures] > 0} {
+  foreach failure [lrange $failures 0 49] {
+    puts "FAIL: $failure"
+  }
+  error "[llength $failures] placement checks failed"
+}
+puts "Placement checks passed"
