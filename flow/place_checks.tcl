@@ -37,11 +37,35 @@ puts "Placement timing in $report"
 # Constraints
 # Every endpoint must be timed and every register clocked.
 with_output_to_variable setup_log {
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
 }
 if {[regexp {Warning} $setup_log]} {
   puts $setup_log
   lappend failures "check_setup found gaps in the constraints"
+}
+
+# check_setup also lists endpoints that only a set_max_delay times, such
+# as the scan inputs in functional mode; an endpoint fails only if no
+# path to it is timed.
+with_output_to_variable endpoint_log {
+  check_setup -verbose -unconstrained_endpoints
+}
+set untimed {}
+foreach line [split $endpoint_log "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+    continue
+  }
+  set endpoint [get_pins -quiet $pin_name]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports $pin_name]
+  }
+  if {[llength [find_timing_paths -to $endpoint -path_delay max]] == 0} {
+    lappend untimed $pin_name
+  }
+}
+if {[llength $untimed] > 0} {
+  puts "Untimed endpoints: $untimed"
+  lappend failures "[llength $untimed] endpoints are not timed"
 }
 
 # A constraint that matches nothing is only a warning when it is read, so
