@@ -32,6 +32,26 @@ report_wns -max >> $report
 report_worst_slack -max >> $report
 report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $report
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $report
+
+# Worst slack of each register group, which names its pipeline stage
+set worst_by_group {}
+foreach path_end [find_timing_paths -path_group clk -path_delay max -corner slow \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_full_name [$path_end pin]]
+  regsub {\[\d+\]\$_[^/]*/\w+$} $pin {} group
+  regsub {\$_[^/]*/\w+$} $group {} group
+  regsub {\[\d+\]} $group {[*]} group
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {![dict exists $worst_by_group $group] || $slack < [dict get $worst_by_group $group]} {
+    dict set worst_by_group $group $slack
+  }
+}
+set summary [open $report a]
+puts $summary "\nWorst setup slack (ps) by register group, clk"
+foreach {group slack} [lsort -stride 2 -index 1 -real $worst_by_group] {
+  puts $summary [format "%9.1f  %s" $slack $group]
+}
+close $summary
 puts "Placement timing in $report"
 
 # Constraints
