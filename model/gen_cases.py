@@ -84,8 +84,9 @@ def set_settings(tiles, gain, offset):
 # Sustained workload
 
 def workload_tiles(rng, tables):
+    # Tile 0 is an empty tile that meets an idle engine.
     special = {
-        4: 1, 9: 0, 12: 2, 13: 0, 14: 2, 21: 1, 30: 256, 31: 0,
+        0: 0, 4: 1, 9: 0, 12: 2, 13: 0, 14: 2, 21: 1, 30: 256, 31: 0,
         40: 0, 41: 0, 50: 1, 51: 0, 52: 1, 61: 64,
     }
     tiles = []

@@ -1,0 +1,130 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases by
+hand and reported faults they could show. A second review of the corrected
+plan added three cases (rows 12 to 14). Every row below has a test or run in
+this repository; the column on the right names it. Bench runs are named by
+their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 7 34 34
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With one shared table address, b = 3 at frac = 128 blends bins 2 and 3
+       in place of 3 and 4, and b = 7 reads bin 6 in place of bin 0.
+     - high
+     - Each macro has its own address register: the odd macro reads row
+       ``b[2:1]``, the even macro ``(b[2:1] + b[0]) mod 4``.
+     - model ``TableTest`` and ``InterpolationTest``; bench ``test=render``
+       (a distinct value in every bin, b = 0 to 7 with the wrap)
+   * - 2
+     - A quantizer with 17 levels gives index 16 for d = +2.0, which wraps to
+       index 0, the sample at -2 pixels.
+     - high
+     - ``clamp(floor(4d), -8, 7) + 8`` for d and t, 16 levels from -2.00 to
+       +1.75 pixels.
+     - model ``QuantizerTest``; bench ``test=render`` (d and t at -2.0,
+       +1.75, +2.0 and beyond 3, in four directions)
+   * - 3
+     - An empty tile gave no beats and no ``pix_tlast``; one null pass per
+       pass missed the drain limit.
+     - high
+     - An empty tile skips the lanes: the output stage sends its 16 beats of
+       ``clamp(OFFSET)`` once the passes ahead of it have arrived.
+     - bench ``test=sizes`` and ``test=workload`` (empty tile alone, between
+       E = 2 tiles, after a 256-record tile), overhead at most 29
+   * - 4
+     - A 32-bit write can't update half of a 64-bit table word: the macro
+       has no write mask, and the kit's model ORs writes and hides it.
+     - medium
+     - The low half is staged, the high-half write writes the word, reads go
+       through a 64-bit holding register; the project's macro model
+       overwrites.
+     - bench ``test=registers`` (distinct samples loaded and read back from
+       every lane, both write orders)
+   * - 5
+     - With three lanes, pixel 4p+k skips pixels and addresses 64 to 86, and
+       credits counted in passes overflow.
+     - medium
+     - Pixel 3p+k, lanes 1 and 2 idle in pass 21, credits counted in beats.
+     - bench with ``LANES = 3`` (``make bench-lanes3``); model
+       ``LanesTest``
+   * - 6
+     - A short ``rst_n`` pulse during an APB access hangs the bus, or a done
+       table write is reported with PSLVERR.
+     - high
+     - The core half of the handshake is reset by ``presetn`` synchronized
+       into ``clk``, answers with the error bit and no effect while the core
+       is in reset, and holds its acknowledge until the request falls.
+     - bench ``test=reset_phase`` (584 accesses, each met by a ``rst_n``
+       pulse of 0.3 to 25 ns at a different phase)
+   * - 7
+     - With ``pix_tready`` low and the clock gates closed, ``rst_n`` never
+       reaches the output registers, and old beats leave after release.
+     - high
+     - Every clock gate is held open in reset, and ``edge_tready`` and
+       ``pix_tvalid`` are forced low by the asynchronously asserted reset.
+     - bench ``test=reset_core``; ``make reset-xsim``
+   * - 8
+     - The pixel output budget looked too small for the clock tree's
+       insertion delay.
+     - high as raised
+     - No change to the budget: it counts from the mean clock arrival at the
+       registers, and port registers hang on leaves near that arrival.
+     - sign-off timing and clock checks in ``func`` at SS and FF
+   * - 9
+     - Full products in one stage miss the period at SS.
+     - high
+     - Operands are recoded a stage early, products leave in carry-save
+       form, stages are cut for RVT logic.
+     - placed timing at SS per stage (runs/)
+   * - 10
+     - The power behind the IR budget was too low, and idle macros burned
+       clock power.
+     - medium
+     - Each macro has its own clock gate; the grid is sized from a placed
+       power report with each SRAM at 2 mW or more.
+     - sign-off power and IR runs on the workload
+   * - 11
+     - The utilization target differed from the placer's own figure.
+     - medium
+     - Utilization counts cell and macro area of the netlist entering
+       placement, scan flops in, over the whole core.
+     - ``make check-floorplan`` in CI
+   * - 12
+     - An empty tile B between tile A and a one-record tile C: C's results
+       collide with B's beats, and under back-pressure C reserves the FIFO
+       ahead of B.
+     - high
+     - B reserves its 16 beats in tile order before any of C's, and the
+       sequencer leaves 16 issue slots free, so C's first result reaches the
+       output stage only after B's last beat is formed.
+     - bench ``test=order`` and ``test=stalls`` (A, empty B, C with E = 1,
+       with and without back-pressure)
+   * - 13
+     - An asynchronous reset edge just before a clock edge opens a closed
+       macro clock gate as its latch closes, and can split one table write
+       between its error bit and its write enable.
+     - high
+     - The asynchronously asserted reset only forces the port handshakes
+       low; resets, gate enables and the in-reset flag come from a copy
+       asserted and released on the clock. ``presetn`` is treated the same.
+     - bench ``test=reset_phase``, and ``test=reset_core`` (six resets of an
+       idle engine within 2 ps of a clock edge, tables read back)
+   * - 14
+     - Stopping is undefined for tiles already accepted or half received,
+       and a half-received tile can keep the engine from ever being idle.
+     - medium
+     - After ``RUN`` falls the engine receives the tile it has begun,
+       renders and sends every accepted tile with the settings in force,
+       then reports idle.
+     - bench ``test=order`` (``RUN`` cleared while a tile is half received)
