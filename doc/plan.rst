@@ -1,0 +1,348 @@
+===================================
+Halfbeak-REND engine: design plan
+===================================
+
+Halfbeak-REND is one engine of the mask inspector's rendering ASIC. It turns
+tiles of the mask database into the reference image that the comparator
+checks against the optical image. The chip carries 32 engines; this
+repository holds one, hardened flat on ASAP7 at 1.125 GHz (889 ps at the SS
+corner, 0.63 V, 100 C), recovered in leakage to the product's Vt mix, and
+handed to chip integration as GDS, LEF, SS and FF Liberty, the final netlist
+and a leakage report.
+
+What is seen at the ports and registers is in the interface specification
+(``doc/interface.rst``). This document explains how the engine is built and
+derives its main sizes and margins.
+
+Data flow
+=========
+
+A tile arrives on ``edge_`` as up to 256 half-edge records and is written
+into the free one of two edge buffers, while the other buffer renders.
+Rendering is pixel-major. In pass p the sequencer reads the tile's records 0
+to E-1, one a cycle, and broadcasts each to every lane. Lane k works on pixel
+``LANES*p + k``. With four lanes a pass ends with four finished pixels, which
+is one output beat, and a tile takes 16 passes, so 16E cycles. With three
+lanes a tile takes 22 passes (22E cycles), lanes 1 and 2 idle in pass 21, and
+the output stage packs pixels into beats of four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Module
+     - Function
+   * - Record input
+     - ``hb_edge_in``
+     - AXI4-Stream slave, ping-pong write control, tile length, over-long
+       tiles
+   * - Edge buffers
+     - 2 x ``hb_sram_256x64``
+     - one record a word
+   * - Sequencer
+     - ``hb_sequencer``
+     - buffer hand-over, pass and record counters, read address, broadcast
+       register, FIFO credits
+   * - Pixel lane (x LANES)
+     - ``hb_lane``
+     - geometry, table read, angle interpolation, accumulate
+   * - Dot product (2 a lane)
+     - ``hb_dot2``
+     - a*b + c*d from radix-4 recoded partial products, one compression
+       tree, one carry-propagate adder
+   * - Output stage
+     - ``hb_out_stage``
+     - gain, offset and clamp for four pixels a beat, output FIFO,
+       AXI4-Stream master
+   * - Register bus
+     - ``hb_apb_if`` (pclk), ``hb_csr`` (clk)
+     - APB slave, handshake into the core, registers, table access
+   * - Wrappers
+     - ``hb_sram_256x64``, ``hb_clock_gate``, ``hb_sync``, ``hb_reset_sync``
+     - macro, clock gate, two-flop synchronizer, reset synchronizer
+
+An empty tile does not enter the lanes. The sequencer hands it to the output
+stage with the number of passes still ahead of it, reserves its 16 beats of
+FIFO room in tile order, and leaves 16 issue slots free (22 with three
+lanes). Once the passes ahead have reached it, the output stage injects 16
+results of sum 0 into its own pipeline, so gain, offset, clamp, packing and
+``pix_tlast`` take the normal path and every pixel is ``clamp(OFFSET)``. The
+free issue slots keep the next tile's first result from reaching the output
+stage before the last injected one, and an assertion in the output stage
+checks that. An empty tile that meets an idle engine is out after 24 cycles,
+where sixteen one-cycle passes through the lanes would have taken 38.
+
+The output FIFO holds 32 beats, more than the beats that can be in flight
+between the sequencer and the FIFO. The sequencer starts a pass only when it
+holds FIFO room for every beat the pass completes. No lane register ever
+stalls, and ``pix_tready`` fans out to nothing but the FIFO and the output
+register.
+
+Arithmetic
+==========
+
+The lane follows the interface specification's rendering steps. The two
+products of each dot product (``dy*ux - dx*uy`` and ``dx*ux + dy*uy``) share
+one compression tree; the multiplier operands ``ux`` and ``uy`` are recoded
+into radix-4 digits one stage ahead of the partial products, as described in
+*Specialized Multiplier Circuits*, section 2.1 (Booth recoding). A 15 x 12
+product then has 7 partial products in place of 12, and the two products of
+a dot product 14 rows, which a tree of carry-save adders reduces to two in
+two stages.
+
+Bins alternate between the lane's two macros, so bins b and (b + 1) mod 8
+always lie in different macros and both are read in one cycle. The odd macro
+reads row ``b[2:1]`` and the even macro row ``(b[2:1] + b[0]) mod 4``, which
+pairs bin 7 with bin 0.
+
+The interpolation product ``(sb1 - sb) * frac`` is 17 x 8 bits. The
+fraction is recoded into four radix-4 digits, so the product is four rows.
+Rounding half to even needs only the eight bits below the binary point and
+the quotient's least significant bit: the quotient rounds up when the
+remainder is above 128, or exactly 128 with an odd quotient.
+
+The term enters the accumulator inverted with a carry-in of 1 when its sign
+is set, so subtraction costs no adder. The accumulator is 24 bits (Q9.14). A
+term lies between -2.0 and +2.0 and a pixel sums at most 256 terms, so the
+sum stays within -512.0 and just under +512.0, and wraps only when all 256
+terms are +2.0. The model wraps it the same way.
+
+The gain product is 24 x 16 bits. The CSR recodes the gain into nine radix-4
+digits while the engine is stopped, so the output stage starts with nine
+partial products per pixel.
+
+Pipeline
+========
+
+Every stage is cut so that its logic meets the slow corner in RVT cells with
+the wire it needs, apart from the two paths that the architecture fixes: the
+lane's single-cycle accumulate loop and the table read registered after at
+most a 4:1 sample select. That leaves the faster threshold voltages to timing
+repair and keeps the Vt mix within reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Stage
+     - Work
+     - Where it sits
+   * - I1, I2
+     - ``edge_`` ports to the input register, edge buffer write
+     - west edge
+   * - S0, S1
+     - buffer read address register, edge buffer read (macro)
+     - west
+   * - S2
+     - 2:1 buffer select into the broadcast register
+     - west, middle
+   * - S3
+     - broadcast wire to every lane's entry register
+     - middle band
+   * - G1
+     - dx, dy, radix-4 recoding of ux and uy
+     - lane
+   * - G2, G3
+     - ``hb_dot2`` partial products and compression to two rows
+     - lane
+   * - G4
+     - 28-bit carry-propagate add
+     - lane
+   * - G5
+     - quantize, saturate, the two macro addresses, registered at the macro
+       pins
+     - lane channel
+   * - T1
+     - table read (macro)
+     - macros
+   * - T2
+     - 4:1 sample select into the sample register (fixed path)
+     - lane channel
+   * - P1
+     - order by parity, difference, recoding of the fraction
+     - lane
+   * - P2
+     - partial products and compression to two rows
+     - lane
+   * - P3
+     - carry-propagate add and the round-half-to-even decision
+     - lane
+   * - P4
+     - add sb and the rounding step, conditional inversion
+     - lane
+   * - A1
+     - accumulate: 24-bit add with its clear select (fixed single-cycle loop)
+     - lane
+   * - O1
+     - result transfer to the east strip
+     - middle band
+   * - O2, O3
+     - gain partial products and compression, then carry-propagate add and
+       rounding
+     - east
+   * - O4
+     - offset add and clamp
+     - east
+   * - O5, O6
+     - FIFO and output register at ``pix_``
+     - east edge
+
+Sizes and margins
+=================
+
+**Lanes.** Synthesis of the first full netlist gave 25,819 cells (6,650
+registers, 11,075 um2 with 7,022 um2 of macros) with four lanes and 20,812
+cells with three (run r01 in ``runs/``). Both lie far below the 51,000 cells
+that the specification plans for, so four lanes are built: the nearer count,
+and the only one with ten macros. Nothing is added to reach a size.
+
+**Die.** The netlist entering placement, with every flop counted at its
+scan twin's area, covers 11,829 um2. At 53% of the core that is a core of
+22,319 um2, and with width 1.4 times height the die is 177.3 x 126.6 um
+(0.54 um from core to die edge, so that the outer rows' rails take their
+vias). The keep-out is then 35.5 x 31.7 um.
+
+**Clock period.** Of the 889 ps period, 27 ps go to setup uncertainty and
+5% of every delay to the derate, which leaves about 820 ps of logic and
+wire for a register-to-register stage in RVT cells at SS.
+
+**Ports.** An ``edge_`` input has 889 - 355 - 27 = 507 ps from the pin to
+its input register, less the register's setup. A ``pix_`` output has
+889 - 445 - 27 = 417 ps from the mean clock arrival to the pin, of which the
+output register's clock-to-output takes about 60 ps at SS; the register
+therefore hangs on a leaf near the mean arrival and sits at the east edge.
+
+**Macros.** The table read takes the macro's 218 ps clock-to-output, 240 ps
+with the 10% derate of a typical-only view, so the 4:1 sample select and
+the wire to the sample registers have about 560 ps. The 50 ps hold at the
+macro's inputs (55 ps derated) is bought partly by clocking each macro
+ahead of its address registers and partly by hold buffers.
+
+**Tile overhead.** From the cycle after a tile's last record is accepted,
+the record input takes 2 cycles, the sequencer 3 to the broadcast register,
+the lane 14 to its result and the output stage 5 to the output register,
+so a tile's last beat leaves 21 to 22 cycles after its 16E cycles of
+rendering, and an empty tile that meets an idle engine is out after 24
+(bench figure of run r03), against the limit of 29.
+
+**IR drop.** The limit is 3% of the supply per rail, 21 mV at the typical
+corner's 0.7 V, with each SRAM taken at 2 mW or more.
+
+Memories
+========
+
+The engine has ten ``fakeram_256x64`` macros (16.72 x 42.0 um, all pins on
+one 42 um side on M4, obstruction on M1 to M4, one port, 218 ps clock to
+output, 50 ps setup and hold, typical view only). Two are the edge buffers,
+eight (six with three lanes) hold the tables. Every lane holds the whole
+table, so a table write from APB goes to the same word of every lane's macro
+of that parity at once, carried on the broadcast register; a read names one
+lane. The macro has no write mask, so the low half of a table word is staged
+in the CSR and the write of the high half writes the whole word.
+
+The kit's simulation model of the macro ORs a write into the old word, which
+would hide a wrong write order. The project's own model, used by the
+testbench, overwrites the word.
+
+Clocks, resets and modes
+========================
+
+``clk`` runs everything but the APB slave, which runs on ``pclk``. An APB
+access crosses into the core by a four-phase request and acknowledge
+handshake with two-flop synchronizers. Address, direction and write data are
+held while the request is high, and read data and an error bit are held in
+the core domain while the acknowledge is high, so these buses are qualified
+by the synchronized strobes and need no synchronizer of their own.
+
+The core half of the handshake is reset by ``presetn`` synchronized into
+``clk``, not by ``rst_n``. While the rest of the core is in reset it answers
+every request with the error bit set and no effect, and an acknowledge once
+raised stays high until the request falls. A core reset can therefore
+neither hang the bus nor report an error for a write that was done.
+
+Each reset synchronizer has two stages. The first pair of flops is cleared
+asynchronously and releases on the clock; its output only forces the port
+handshakes (``edge_tready``, ``pix_tvalid``, ``apb_pready``) low, at once. A
+second pair of plain flops takes that output, so every synchronous reset,
+every clock gate's hold-open and the CSR's in-reset flag are asserted and
+released on the clock. An asynchronous edge just before a clock edge then
+can't change a clock gate's enable while its latch closes. In ``shift`` the
+first pair is bypassed by ``scan_mode``. Every other register has a
+synchronous reset or none, so every functional flop maps to a scan flop
+(ASAP7's scan flops have no asynchronous reset).
+
+In ``shift`` both ``scan_mode`` and ``scan_en`` are 1, both clocks run at
+200 MHz, and every clock gate is open through its test enable. In ``func``
+both are 0 by case analysis.
+
+Clock tree and gating
+---------------------
+
+The ``clk`` root is the south-centre pin. A trunk feeds the west strip, the
+four lanes and the east strip, with leaves under clock gates. Every pipeline
+stage group of a lane, the output stage, the edge buffer write and read
+sides and the CSR's holding registers have a clock gate (``ICGx1``, test
+enable on ``scan_en``), so an idle engine stops its lane clocks. Each macro's
+clock pin has a gate of its own, tapped early in the tree, so that the macro
+is clocked ahead of its address registers, which buys part of the 50 ps hold
+at its pins, and an idle macro's clock stops. The macro gates are not held
+open in reset: no register sits behind them, and a closed gate keeps the
+tables from being clocked while the core is reset. The APB domain has its own
+small tree at the south edge.
+
+Scan
+----
+
+Full scan, 16 chains of at most 500 flops, each in one clock domain: chains 0
+to 14 hold the ``clk`` flops and chain 15 the ``pclk`` flops. The only flops
+outside the chains are the reset synchronizers' asynchronously cleared
+pairs, whose cells have no scan form. Flops are swapped to scan flops after
+the floorplan and stitched by location after the first global placement. The
+chains invert, because ASAP7's scan flop has only an inverted output. No
+chain ends on a synchronizer's first stage.
+
+Floorplan
+=========
+
+The die is a rectangle, width 1.4 times height, sized so that the netlist
+that enters placement (scan flops in, before any buffering) fills 53% of the
+whole core, keep-out included, as the placer counts utilization. The
+keep-out for the engine's process monitor and thermal sensor is the
+northeast 20% of the width by 25% of the height: a hard placement blockage
+and a routing blockage on M1 to M5, so only M6 and above cross it.
+
+The die is split by data flow. The west strip holds the record input, both
+edge buffers and the sequencer: one edge buffer flush at the southwest
+corner and one at the northwest corner, pins facing east, with the ``edge_``
+pins on the west edge between them. The lanes take the four quadrants of the
+middle, lanes 0 and 1 in the south half and lanes 2 and 3 in the north half.
+Each lane's two table macros stand side by side, flush with the south (or
+north) die edge, mirrored so that their pin sides face a channel of about
+10 um between them, where the address registers, sample select and sample
+registers sit. The broadcast runs east from the sequencer along the die's
+centre line. The output stage is an east strip below the keep-out, next to
+the ``pix_`` pins. Lane 3's macros stop west of the keep-out, so lane 3 has
+the longest path to its macros. The APB slave and CSR sit at the south edge.
+Macros keep orientation R0, MY, MX or R180, so their M4 pins are reached
+along M4 while M5 to M7 pass over them.
+
+Power grid and IR drop
+======================
+
+M1 and M2 rails, vertical M5 straps over the rows and across the macros' M4
+supply pins, a sparse M6/M7 step, and a dense M8/M9 mesh whose M9 straps are
+the block's supply pins. The budget is 3% static drop per rail (21 mV at the
+typical corner's 0.7 V) with each SRAM taken as at least 2 mW. The SRAM
+abstract already charges about 3 mW a macro when it is clocked every cycle.
+
+Vt plan
+=======
+
+Synthesis maps to RVT and LVT, with flops in RVT and the clock tree in LVT;
+SLVT is left to timing repair. Because the stages are cut for RVT, most
+logic can end in RVT, and the multiplier cones are the likeliest to keep
+LVT. After closure a recovery stage on the routed database swaps cells by
+slack towards RVT until SLVT is at most 28% and RVT at least 35% of the
+standard cells (physical-only cells excluded), with setup and hold met at
+SS and FF. Leakage is reported at TT by Vt class before and after.
