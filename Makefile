@@ -166,3 +166,163 @@ bench-lanes3:
 
 # What CI runs on every landing
 ci: model-test bench ci-flow
+
+# Back end
+# Clock tree, routing and the final database run on more threads than the
+# front end; each stage is redone when its inputs change.
+BACKEND_CORES ?= 8
+BACKEND_MAKE   = $(FLOW_MAKE) NUM_CORES=$(BACKEND_CORES)
+CTS_ODB       := $(RESULTS)/4_cts.odb
+GRT_ODB       := $(RESULTS)/5_1_grt.odb
+ROUTED_ODB    := $(RESULTS)/5_route.odb
+FINAL_ODB     := $(RESULTS)/6_final.odb
+FINAL_DIR     := $(FLOW_DIR)/final
+FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
+
+.PHONY: cts grt route final signoff signoff-timing
+
+# Clock tree
+# Repair and detailed placement of the placed design, then the tree.
+CTS_INPUTS = $(PLACED_DEF) $(SDC_FILES) flow/config.mk flow/cts.tcl flow/cts_repair.tcl tools/tools.mk
+
+$(STAMPS)/cts.sum: FORCE | $(PLACED_DEF)
+	$(call stamp,$(CTS_INPUTS),BACKEND_CORES=$(BACKEND_CORES))
+
+$(CTS_ODB): $(STAMPS)/cts.sum
+	rm -f $(CTS_ODB)
+	$(BACKEND_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+cts: $(CTS_ODB)
+
+# Global routing
+$(STAMPS)/grt.sum: FORCE | $(CTS_ODB)
+	$(call stamp,$(CTS_ODB) flow/config.mk tools/tools.mk,BACKEND_CORES=$(BACKEND_CORES))
+
+$(GRT_ODB): $(STAMPS)/grt.sum
+	rm -f $(GRT_ODB)
+	$(BACKEND_MAKE) do-5_1_grt
+
+grt: $(GRT_ODB)
+
+# Detailed routing, with filler cells placed ahead of it
+$(STAMPS)/route.sum: FORCE | $(GRT_ODB)
+	$(call stamp,$(GRT_ODB) flow/config.mk flow/fill_rows.tcl tools/tools.mk,BACKEND_CORES=$(BACKEND_CORES))
+
+$(ROUTED_ODB): $(STAMPS)/route.sum
+	rm -f $(ROUTED_ODB)
+	$(BACKEND_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(ROUTED_ODB)
+
+# Final database, its report and the GDS
+# Sign-off reads the DEF, written from the final database, and the GDS,
+# streamed from the flow's own DEF beside its results.
+$(STAMPS)/final.sum: FORCE | $(ROUTED_ODB)
+	$(call stamp,$(ROUTED_ODB) flow/config.mk flow/final_checks.tcl flow/write_def.tcl tools/tools.mk,)
+
+$(FINAL_GDS): $(STAMPS)/final.sum
+	rm -rf $(FINAL_DIR)
+	$(BACKEND_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FINAL_DIR)
+	ODB_FILE=$(FINAL_ODB) DEF_FILE=$(FINAL_DEF) $(PNR_SCRIPT) flow/write_def.tcl
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+
+final: $(FINAL_GDS)
+
+# Sign-off of the final layout, every check, then the project's own checks
+# on the routed netlist
+signoff: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml
+	$(MAKE) checks CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_DEF=$(RESULTS)/6_final.def \
+	  CHECK_SPEF=$(RESULTS)/6_final.spef
+
+# Timing and electrical checks only, between layouts
+signoff-timing: $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml --only slack,electrical
+
+# Project checks on netlists and layouts
+# Each takes the routed design once the final stage has written it, and the
+# placed one before; CHECK_NETLIST, CHECK_DEF and CHECK_SPEF name another.
+# Without parasitics the clock report estimates them from placement.
+CHECKS_DIR     := build/checks
+PLACED_NETLIST := $(CHECKS_DIR)/placed.v
+CHECK_NETLIST  ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(PLACED_NETLIST))
+CHECK_DEF      ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(PLACED_DEF))
+CHECK_SPEF     ?= $(if $(filter $(RESULTS)/6_final.def,$(CHECK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
+CHECK_OPENROAD  = PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: checks scan-flush scan-flush-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report
+
+checks: scan-flush scan-flush-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report
+
+$(PLACED_NETLIST): $(PLACED_DEF) scripts/def_netlist.tcl scripts/kit_views.tcl
+	mkdir -p $(@D)
+	DEF_FILE=$(PLACED_DEF) NETLIST_FILE=$@ $(CHECK_OPENROAD) scripts/def_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# Scan shift through every chain, against the chain list of the stitch step
+scan-flush: $(CHECK_NETLIST) $(SCAN_CHAINS)
+	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	  --simulator "$(SIMULATE)" --out $(CHECKS_DIR)/scan_flush
+
+# The flush must fail on a chain list with two flops of one chain swapped.
+SCAN_FLUSH_BAD := $(CHECKS_DIR)/scan_flush_fails
+
+scan-flush-fails: $(CHECK_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(SCAN_FLUSH_BAD)
+	awk -F'\t' -v OFS='\t' 'FNR == 1 { pass++ } \
+	  pass == 1 { if (!/^#/) { pair[$$1 FS $$2] = $$1 FS $$3; pair[$$1 FS $$3] = $$1 FS $$2 }; next } \
+	  pass == 2 { flop[$$1 FS $$5] = $$6; next } \
+	  ($$1 FS $$5) in pair { $$6 = flop[pair[$$1 FS $$5]] } { print }' \
+	  tests/cases/scan_chains_swapped.tsv $(SCAN_CHAINS) $(SCAN_CHAINS) > $(SCAN_FLUSH_BAD)/scan_chains.tsv
+	! cmp -s $(SCAN_CHAINS) $(SCAN_FLUSH_BAD)/scan_chains.tsv
+	status=0; python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_FLUSH_BAD)/scan_chains.tsv \
+	  --simulator "$(SIMULATE)" --out $(SCAN_FLUSH_BAD) > $(SCAN_FLUSH_BAD)/check.log || status=$$?; \
+	  cat $(SCAN_FLUSH_BAD)/check.log; test $$status -eq 1
+	grep -q '^FAIL chain 3 position 200 ' $(SCAN_FLUSH_BAD)/check.log
+
+# Control outputs known after both resets, from an unknown start
+reset-xsim: $(SYNTH_NETLIST) $(CHECK_NETLIST)
+	python3 scripts/reset_xsim.py rtl $(SYNTH_NETLIST) $(CHECK_NETLIST) \
+	  --simulator "$(SIMULATE)" --out $(CHECKS_DIR)/reset_xsim
+
+# The same run must fail on a netlist whose core reset input is tied off.
+RESET_XSIM_BAD := $(CHECKS_DIR)/reset_xsim_fails
+
+reset-xsim-fails: $(SYNTH_NETLIST)
+	mkdir -p $(RESET_XSIM_BAD)
+	sed "s/(rst_n)/(1'b1)/g" $(SYNTH_NETLIST) > $(RESET_XSIM_BAD)/$(TOP)_no_core_reset.v
+	! cmp -s $(SYNTH_NETLIST) $(RESET_XSIM_BAD)/$(TOP)_no_core_reset.v
+	status=0; python3 scripts/reset_xsim.py $(RESET_XSIM_BAD)/$(TOP)_no_core_reset.v \
+	  --simulator "$(SIMULATE)" --out $(RESET_XSIM_BAD) > $(RESET_XSIM_BAD)/check.log || status=$$?; \
+	  cat $(RESET_XSIM_BAD)/check.log; test $$status -eq 1
+	grep -q 'pix_tvalid  *unknown' $(RESET_XSIM_BAD)/check.log
+
+# Vt mix of the standard cells
+vt-mix: $(CHECK_NETLIST)
+	python3 scripts/vt_mix.py $(CHECK_NETLIST)
+
+vt-mix-fails:
+	mkdir -p $(CHECKS_DIR)
+	status=0; python3 scripts/vt_mix.py tests/cases/vt_mix_low_rvt.v > $(CHECKS_DIR)/vt_mix_fails.log || status=$$?; \
+	  cat $(CHECKS_DIR)/vt_mix_fails.log; test $$status -eq 1
+	grep -q 'VT MIX FAIL: SLVT 30.0% above 28%; RVT 30.0% below 35%' $(CHECKS_DIR)/vt_mix_fails.log
+
+# Standard-cell leakage at TT by Vt class
+LEAKAGE_REPORT = $(CHECKS_DIR)/leakage_$(basename $(notdir $(CHECK_DEF))).txt
+
+leakage: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)
+	DEF_FILE=$(CHECK_DEF) LEAKAGE_REPORT=$(LEAKAGE_REPORT) $(CHECK_OPENROAD) scripts/leakage_report.tcl \
+	  > $(LEAKAGE_REPORT:.txt=.log) 2>&1 || { tail -20 $(LEAKAGE_REPORT:.txt=.log); exit 1; }
+	cat $(LEAKAGE_REPORT)
+
+# Clock insertion delay and skew by group of sinks, at SS and FF
+clock-report: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)
+	for corner in SS FF; do \
+	  report=$(CHECKS_DIR)/clock_$${corner}_$(basename $(notdir $(CHECK_DEF))); \
+	  CORNER=$$corner DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(SDC) CLOCK_REPORT=$$report.txt \
+	    $(CHECK_OPENROAD) scripts/clock_report.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+	  cat $$report.txt; \
+	done

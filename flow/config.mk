@@ -73,11 +73,36 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_checks.tcl
 export SCAN_CHAINS            = 16
 export SCAN_CHAIN_MAX_FLOPS   = 500
 
+# Clock tree
+# The tree is built of LVT buffers. Timing is repaired in the post-tree
+# hook, once the constraints are read again against the tree.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export MACRO_TAP_LEVELS       = 2
+
+# Repair margins (ps)
+# Sign-off reads the extracted layout one corner at a time; the flow keeps
+# a little in hand at both.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
 # Routing
 # Signals stay on M1 to M7, and M8 and M9 carry power only. Global routing
 # starts at M2, as M1 holds the cells' pins and rails.
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Filler and decap cells go in ahead of detailed routing, so that the
+# router sees every row full.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/fill_rows.tcl
+
+# Final report
+# The grid's own drop analysis runs at the typical supply.
+export PWR_NETS_VOLTAGES    = VDD 0.70
+export GND_NETS_VOLTAGES    = VSS 0.0
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_checks.tcl
 
 export SKIP_REPORT_METRICS = 1

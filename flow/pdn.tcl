@@ -9,13 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 follow the rows, M5 straps cross them and the macros,
 # M6 and M7 form a sparse step, and the M8/M9 mesh carries the current;
 # its M9 straps are the block's supply pins. The keep-out has no rows and
-# blocks M1 to M5, so only M6 and above cross it.
+# blocks M1 to M5, so only M6 and above cross it. The M6/M7 step has the
+# mesh's pitch: at twice that pitch the macros' current through the lane
+# channels dropped 3.3% at the typical corner, over the 3% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.8
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 1.8
 

@@ -1,0 +1,103 @@
+# Macro clock taps, port budgets from the built tree, and timing repair
+
+set block [ord::get_db_block]
+
+# Macro clock taps
+# Each macro's own clock gate moves from its leaf to a net of the tree
+# MACRO_TAP_LEVELS buffers nearer the root, so that the macro is clocked
+# ahead of the registers that drive its pins. This buys part of the 50 ps
+# hold at its pins and gives the read path the same time.
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set gate [tree_driver [[$inst findITerm clk] getNet]]
+  while {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]]} {
+    set gate [tree_driver [[$gate findITerm A] getNet]]
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "Macro [$inst getName] is not clocked through a clock gate of its own"
+  }
+  if {$gate ni $macro_gates} {
+    lappend macro_gates $gate
+  }
+}
+
+foreach gate $macro_gates {
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $::env(MACRO_TAP_LEVELS)} {incr level} {
+    set driver [tree_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set leaf [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "Macro clock gate [$gate getName] tapped from [$net getName], $level levels up"
+
+  # Delay buffers that the tree put in for this gate alone now drive
+  # nothing and go.
+  while {$leaf ne $net && [llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
+    set driver [tree_driver $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    puts "  removed [$driver getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    set leaf $upper
+  }
+}
+
+# Port budgets
+# The constraints are read again with the tree in place, so that port
+# delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+# Scan inputs
+# The functional constraints leave the scan inputs without a hold check,
+# while shift times them from the mean arrival of their chain's clock.
+# The flow times them so too, so that hold repair pads the chain heads.
+# A minimum delay alone would not take the reference pin, hence both.
+set chain_list [open $::env(RESULTS_DIR)/scan_chains.tsv]
+while {[gets $chain_list line] >= 0} {
+  lassign [split $line "\t"] chain domain scan_in
+  if {![string is integer -strict $chain] || [info exists chain_clock($scan_in)]} {
+    continue
+  }
+  set chain_clock($scan_in) $domain
+}
+close $chain_list
+unset_path_exceptions -hold -from [get_ports [array names chain_clock]]
+foreach {scan_in domain} [array get chain_clock] {
+  set outside [at_mean_arrival $domain]
+  set_input_delay {*}$outside -max 0 [get_ports $scan_in]
+  set_input_delay {*}$outside -min 0 [get_ports $scan_in]
+}
+
+estimate_parasitics -placement
+report_clock_skew
+
+# Repair and legalization
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
