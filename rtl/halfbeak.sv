@@ -235,7 +235,6 @@ module halfbeak #(
   logic             bc_valid;
   logic             bc_first;
   logic             bc_last;
-  logic             bc_null;
   logic [4:0]       bc_pass;
   logic [63:0]      bc_record;
   logic             bc_tbl_we;
@@ -272,7 +271,6 @@ module halfbeak #(
     .bc_valid      (bc_valid),
     .bc_first      (bc_first),
     .bc_last       (bc_last),
-    .bc_null       (bc_null),
     .bc_pass       (bc_pass),
     .bc_record     (bc_record),
     .bc_tbl_we     (bc_tbl_we),
@@ -298,7 +296,6 @@ module halfbeak #(
       .bc_valid    (bc_valid),
       .bc_first    (bc_first),
       .bc_last     (bc_last),
-      .bc_null     (bc_null),
       .bc_pass     (bc_pass),
       .bc_record   (bc_record),
       .bc_tbl_we   (bc_tbl_we),

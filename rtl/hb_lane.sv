@@ -16,7 +16,6 @@ module hb_lane #(
   input  logic        bc_valid,
   input  logic        bc_first,
   input  logic        bc_last,
-  input  logic        bc_null,
   input  logic [4:0]  bc_pass,
   input  logic [63:0] bc_record,
   input  logic        bc_tbl_we,
@@ -35,7 +34,6 @@ module hb_lane #(
     logic valid;
     logic first;
     logic last;
-    logic null_pass;
   } control_t;
 
   typedef struct packed {
@@ -84,7 +82,7 @@ module hb_lane #(
       entry_table_write <= 1'b0;
       entry_table_read <= 1'b0;
     end else begin
-      entry_control <= '{valid: bc_valid, first: bc_first, last: bc_last, null_pass: bc_null};
+      entry_control <= '{valid: bc_valid, first: bc_first, last: bc_last};
       entry_table_write <= bc_tbl_we;
       entry_table_read <= bc_tbl_re;
     end
@@ -229,7 +227,7 @@ module hb_lane #(
   assign odd_row = g4_angle.bin[2:1];
   assign even_row = g4_angle.bin[2:1] + {1'b0, g4_angle.bin[0]};
 
-  assign render_read = g4_control.valid & ~g4_control.null_pass;
+  assign render_read = g4_control.valid;
   assign table_read_here = entry_table_read & (entry_table_lane == 2'(LANE));
   assign table_access = entry_table_write | table_read_here;
 
@@ -507,7 +505,7 @@ module hb_lane #(
   logic [15:0] next_term;
 
   assign interpolated = p3_base + p3_step + 16'(p3_round_up);
-  assign keep_term = p3_control.valid & ~p3_control.null_pass;
+  assign keep_term = p3_control.valid;
   assign next_term = interpolated ^ {16{p3_sign}};
 
   logic        p4_valid;
@@ -528,7 +526,7 @@ module hb_lane #(
     end
   end
 
-  // A bubble or null record enters as zero, so the accumulator loop needs no hold.
+  // A bubble enters as zero, so the accumulator loop needs no hold.
   always_ff @(posedge interpolation_clk) begin
     p4_term <= next_term & {16{keep_term}};
     p4_carry <= p3_sign & keep_term;

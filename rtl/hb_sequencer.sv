@@ -43,7 +43,6 @@ module hb_sequencer #(
   output logic        bc_valid,
   output logic        bc_first,
   output logic        bc_last,
-  output logic        bc_null,
   output logic [4:0]  bc_pass,
   output logic [63:0] bc_record,
   output logic        bc_tbl_we,
@@ -240,9 +239,6 @@ module hb_sequencer #(
   end
 
   // S2 broadcast register
-  // Empty tiles stay out of the lanes, so no pass is null.
-  assign bc_null = 1'b0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
