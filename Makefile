@@ -156,9 +156,9 @@ cases:
 model-test:
 	python3 -m unittest discover -s model -t .
 
-# Specification checks, testbench and mutants, each run in its own folder
+# Specification checks, testbench, coverage and mutants, in a folder of their own
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # The same bench on an engine of three lanes
 bench-lanes3:
@@ -232,8 +232,10 @@ final: $(FINAL_GDS)
 
 # Sign-off of the final layout, every check, then the project's own checks
 # on the routed netlist
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
 	$(MAKE) checks CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_DEF=$(RESULTS)/6_final.def \
 	  CHECK_SPEF=$(RESULTS)/6_final.spef
 

@@ -62,15 +62,16 @@ the output stage packs pixels into beats of four.
      - ``hb_sram_256x64``, ``hb_clock_gate``, ``hb_sync``, ``hb_reset_sync``
      - macro, clock gate, two-flop synchronizer, reset synchronizer
 
-An empty tile does not enter the lanes. The sequencer hands it to the output
-stage with the number of passes still ahead of it, reserves its 16 beats of
-FIFO room in tile order, and leaves 16 issue slots free (22 with three
-lanes). Once the passes ahead have reached it, the output stage injects 16
-results of sum 0 into its own pipeline, so gain, offset, clamp, packing and
-``pix_tlast`` take the normal path and every pixel is ``clamp(OFFSET)``. The
-free issue slots keep the next tile's first result from reaching the output
-stage before the last injected one, and an assertion in the output stage
-checks that. An empty tile that meets an idle engine is out after 24 cycles,
+An empty tile does not enter the lanes. The sequencer gives it 16 one-cycle
+issue slots in tile order, with either lane count, and each slot reserves one
+beat of FIFO room; nothing is broadcast in them. The output stage counts the
+passes issued and the results arrived, queues the empty tile behind the
+passes issued ahead of it, and once those have reached it injects 16 beats
+of sum 0 into its own pipeline, so gain, offset, clamp and ``pix_tlast``
+take the normal path and every pixel is ``clamp(OFFSET)``. Because the
+slots are issue slots, the next tile's results can't overtake them at any
+lane latency, and an assertion in the output stage checks that no real
+result arrives while injected beats are owed. An empty tile that meets an idle engine is out after 24 cycles,
 where sixteen one-cycle passes through the lanes would have taken 38.
 
 The output FIFO holds 32 beats, more than the beats that can be in flight

@@ -1,9 +1,9 @@
-===================================
+====================================
 r03: testbench, mutants and coverage
-===================================
+====================================
 
 ``signoff run signoff/halfbeak.toml --only lock,design,bench,mutants``
-(``make bench``) and a coverage run on the RTL of commit 35f8de8.
+and ``--only coverage`` on the RTL of commit 35f8de8.
 
 .. list-table::
    :header-rows: 1
@@ -36,5 +36,5 @@ reset, had dropped them. The CSR now holds its acknowledge for the three
 cycles that a table write takes to reach the macros and reports an error
 if the core reset falls in any of them; the run passes.
 
-With three lanes (``make bench-lanes3``) all ten runs passed in the
-simulator before the empty-tile change; they were not repeated after it.
+With three lanes (``make bench-lanes3``, Verilator, commit da124a3) all ten
+runs pass as well.
