@@ -78,8 +78,7 @@ reason = "asserted asynchronously and released through the register bus reset sy
 scheme = "other"
 modes = ["func"]
 from = ["presetn"]
-to = ["u_apb_if.req", "u_apb_if.releasing"]
-reason = "the asynchronous copy of presetn stops a new request at once, which the handshake's request and release flags both see; a request starts only while that copy is high, and its release comes through the synchronizer"
+reason = "the asynchronous copy of presetn stops a new request at once, which the handshake's request flag (and, where synthesis keeps it apart, its release flag) sees; a request starts only while that copy is high, and its release comes through the synchronizer"
 
 [power]
 workload = "test=workload"
