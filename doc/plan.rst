@@ -347,3 +347,11 @@ LVT. After closure a recovery stage on the routed database swaps cells by
 slack towards RVT until SLVT is at most 28% and RVT at least 35% of the
 standard cells (physical-only cells excluded), with setup and hold met at
 SS and FF. Leakage is reported at TT by Vt class before and after.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit 09ee6d7, whose whole sign-off run passed (run
+r04). Later changes to it go through an ECO. At 53% utilization the frozen
+netlist, with width 1.4 times height, gives a die of 176.904 x 126.360 um,
+``die_area_um2`` = 22,353.6.

@@ -43,6 +43,14 @@ stage did not reach that figure.
      - -
      - -
      - -
+   * - r04
+     - GDS, whole sign-off (PASS)
+     - +98.1
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 12,057 (5,035 cells, 7,022 macros)
 
 Records:
 
@@ -51,3 +59,5 @@ Records:
 - ``r02_placement.rst``: the designed floorplan at 889 ps, worst paths by
   stage
 - ``r03_bench.rst``: testbench figures, the empty-tile overhead and its fix
+- ``r04_first_pass.rst``: clock tree, routing, GDS and the whole sign-off;
+  the Vt mix and leakage baseline
