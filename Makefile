@@ -180,7 +180,7 @@ FINAL_DIR     := $(FLOW_DIR)/final
 FINAL_DEF     := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 
-.PHONY: cts grt route final signoff signoff-timing
+.PHONY: cts grt route final signoff signoff-timing picture-routed
 
 # Clock tree
 # Repair and detailed placement of the placed design, then the tree.
@@ -242,6 +242,15 @@ signoff: $(FINAL_GDS)
 # Timing and electrical checks only, between layouts
 signoff-timing: $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml --only slack,electrical
+
+# Picture of the routed layout
+ROUTED_PICTURE := doc/halfbeak_routed.png
+
+$(ROUTED_PICTURE): $(FINAL_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -gui -exit flow/picture.tcl
+
+picture-routed: $(ROUTED_PICTURE)
 
 # Project checks on netlists and layouts
 # Each takes the routed design once the final stage has written it, and the

@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a placed or routed layout
 
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
