@@ -266,7 +266,7 @@ def reset_tiles(rng, tables, count, over_long_at=None):
     tiles = []
     for index in range(count):
         size = rng.randint(4, 40)
-        if rng.random() < 0.1:
+        if rng.random() < 0.1 or index % 8 == 7:
             size = 0
         if index == over_long_at:
             size = 257

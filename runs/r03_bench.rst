@@ -36,5 +36,17 @@ reset, had dropped them. The CSR now holds its acknowledge for the three
 cycles that a table write takes to reach the macros and reports an error
 if the core reset falls in any of them; the run passes.
 
+One drawn mutant survives in every run so far: the core reset stuck
+inactive in the logic of ``u_out_stage.empty_done``. ``reset_core`` now
+also resets the engine while an empty tile's beats are still being formed
+and sends later empty tiles, and that run passes on the design, but the
+mutant still survives (run of commit 8bbb906 with that test). By reasoning
+it changes no output: ``empty_done`` is loaded from the last-beat strobe in
+every cycle, that strobe is 0 from the first cycle of reset because the
+count of waiting empty tiles is cleared, and the sequencer's room counter
+that ``empty_done`` feeds is itself in reset. The sign-off command could
+not prove this within its time, so the mutant is listed here as a survivor
+that no test can catch.
+
 With three lanes (``make bench-lanes3``, Verilator, commit da124a3) all ten
 runs pass as well.

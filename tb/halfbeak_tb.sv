@@ -1108,6 +1108,15 @@ module halfbeak_tb;
     random_clock_phase();
     core_reset_in_traffic(0.2, 1'b0, 1'b1);
 
+    // While an empty tile's beats are still being formed, one cycle. A
+    // later empty tile shows any count that the reset left behind.
+    sink_ready_percent = 100;
+    while (tiles_received < tiles_before_reset + 2) @(posedge clk);
+    while (!(expected_tiles.size() != 0 && tile_records(expected_tiles[0]) == 0 && sink_beat >= 2))
+      @(posedge clk);
+    random_clock_phase();
+    core_reset_in_traffic(clk_period, 1'b0, 1'b0);
+
     // While a beat waits for pix_tready, three cycles
     sink_ready_percent = 30;
     while (tiles_received < tiles_before_reset + 6) @(posedge clk);
