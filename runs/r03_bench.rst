@@ -40,7 +40,7 @@ One drawn mutant survives in every run so far: the core reset stuck
 inactive in the logic of ``u_out_stage.empty_done``. ``reset_core`` now
 also resets the engine while an empty tile's beats are still being formed
 and sends later empty tiles, and that run passes on the design, but the
-mutant still survives (run of commit 8bbb906 with that test). By reasoning
+mutant still survives (bench of commit 57febb7). By reasoning
 it changes no output: ``empty_done`` is loaded from the last-beat strobe in
 every cycle, that strobe is 0 from the first cycle of reset because the
 count of waiting empty tiles is cleared, and the sequencer's room counter
