@@ -252,6 +252,74 @@ $(ROUTED_PICTURE): $(FINAL_GDS) flow/picture.tcl
 
 picture-routed: $(ROUTED_PICTURE)
 
+# Hand-off views for chip integration
+# Layout, netlist and parasitics are the final stage's own files. The
+# abstract, the functional constraints and each corner's timing model are
+# written from the final database, one session each.
+HANDOFF_DIR   := build/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .spef)
+HANDOFF_SDC   := $(HANDOFF_DIR)/$(TOP).sdc
+HANDOFF_LEF   := $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_LIBS  := $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
+HANDOFF_LOGS  := $(HANDOFF_DIR)/logs
+
+# Kit libraries of each corner, for every Vt the design uses
+KIT_LIB_NAMES = AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz \
+  SIMPLE_@_nldm_211120.lib.gz SEQ_@_nldm_220123.lib
+kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,$(subst @,$(vt)_$(1),$(KIT_LIB_NAMES))))
+HANDOFF_LIB_FILES_ss = $(call kit_libs,SS) $(MACRO_LIBS)
+HANDOFF_LIB_FILES_ff = $(call kit_libs,FF) $(MACRO_LIBS)
+
+.PHONY: handoff
+
+$(STAMPS)/handoff.sum: FORCE | $(FINAL_GDS)
+	$(call stamp,$(FINAL_ODB) $(addprefix $(RESULTS)/6_final,.gds .v .spef) $(SDC_FILES) flow/handoff.tcl \
+	  tools/tools.mk,SDC=$(SDC))
+
+$(HANDOFF_FILES): $(HANDOFF_DIR)/$(TOP)%: $(STAMPS)/handoff.sum
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final$* $@
+	test -s $@
+
+# The constraints are written at the slow corner, which names its library
+# in every driving cell, and a session at the fast corner alone cannot read
+# that. The hand-off copy finds the cell by name in either corner.
+$(HANDOFF_SDC): $(STAMPS)/handoff.sum
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW=sdc LIB_FILES="$(HANDOFF_LIB_FILES_ss)" ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(RESULTS)/6_final.spef \
+	  SDC_FILE=$(abspath $(SDC)) VIEW_FILE=$@ $(PNR_SCRIPT) flow/handoff.tcl > $(HANDOFF_LOGS)/sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/sdc.log; exit 1; }
+	sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $@
+	test -s $@
+	! grep -q '^set_driving_cell -library' $@
+
+$(HANDOFF_LEF): $(STAMPS)/handoff.sum
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW=lef ODB_FILE=$(FINAL_ODB) VIEW_FILE=$@ $(PNR_SCRIPT) flow/handoff.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/lef.log; exit 1; }
+	test -s $@
+
+# The timing models take the constraints without their input drivers.
+# The driver on the clock port would otherwise add its delay to every arc,
+# and the top would see more hold margin in the block than it has.
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/model/$(TOP)_model.sdc
+
+$(HANDOFF_MODEL_SDC): $(HANDOFF_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell ' $< > $@
+	test -s $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_MODEL_SDC) $(STAMPS)/handoff.sum
+	mkdir -p $(HANDOFF_LOGS)
+	VIEW=model LIB_FILES="$(HANDOFF_LIB_FILES_$*)" ODB_FILE=$(FINAL_ODB) SDC_FILE=$(HANDOFF_MODEL_SDC) \
+	  SPEF_FILE=$(RESULTS)/6_final.spef LIBRARY_NAME=$(TOP)_$* VIEW_FILE=$@ \
+	  $(PNR_SCRIPT) flow/handoff.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
+	test -s $@
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_SDC) $(HANDOFF_LEF) $(HANDOFF_LIBS)
+	ls -l $^
+
 # Project checks on netlists and layouts
 # Each takes the routed design once the final stage has written it, and the
 # placed one before; CHECK_NETLIST, CHECK_DEF and CHECK_SPEF name another.
