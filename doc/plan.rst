@@ -280,8 +280,11 @@ both are 0 by case analysis.
 Clock tree and gating
 ---------------------
 
-The ``clk`` root is the south-centre pin. A trunk feeds the west strip, the
-four lanes and the east strip, with leaves under clock gates. Every pipeline
+The ``clk`` root is the south-centre pin. The tree builder grows the trunk
+from a root buffer there, as an H-tree over the die, which reaches the west
+strip, the four lanes and the east strip; the leaves hang under clock gates.
+Clock buffers are LVT, and the clock wires are estimated at M5's
+resistance, the layer they are routed on. Every pipeline
 stage group of a lane, the output stage, the edge buffer write and read
 sides and the CSR's holding registers have a clock gate (``ICGx1``, test
 enable on ``scan_en``), so an idle engine stops its lane clocks. Each macro's
