@@ -69,3 +69,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_tile_overhead_cycles"
 max = 29
+
+# Outline at RTL freeze: 53% utilization of the frozen netlist, width 1.4 x height (176.904 x 126.360 um)
+[[goal]]
+figure = "die_area_um2"
+max = 22354
