@@ -84,9 +84,11 @@ export MACRO_TAP_LEVELS       = 2
 
 # Repair margins (ps)
 # Sign-off reads the extracted layout one corner at a time; the flow keeps
-# a little in hand at both.
+# a little in hand at both. Hold is repaired on estimated wires, which read
+# the short scan hops up to 6 ps better than the extracted layout does (run
+# r04), so its margin is 15 ps plus 7.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 22
 
 # Routing
 # Signals stay on M1 to M7, and M8 and M9 carry power only. Global routing
