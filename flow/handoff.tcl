@@ -5,7 +5,66 @@
 # and the M9 supply straps as the only shapes the top can reach.
 if {$::env(VIEW) eq "lef"} {
   read_db $::env(ODB_FILE)
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_FILE)
+  set block [ord::get_db_block]
+  set full_lef $::env(VIEW_FILE).full
+  write_abstract_lef -bloat_occupied_layers $full_lef
+
+  # Keep-out
+  # The top places the process monitor and thermal sensor in the northeast
+  # keep-out, so every layer below M6 is opened over it. Only the power
+  # straps of M6 and above cross it.
+  set keepouts [$block getBlockages]
+  if {[llength $keepouts] != 1} {
+    error "expected the keep-out as the one placement blockage, found [llength $keepouts]"
+  }
+  set box [[lindex $keepouts 0] getBBox]
+  set die [$block getDieArea]
+  if {[$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} {
+    error "the keep-out does not reach the northeast corner of the die"
+  }
+  set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] \
+    keep_x keep_y die_x die_y
+  set south "RECT  0 0 $die_x $keep_y ;"
+  set west "RECT  0 $keep_y $keep_x $die_y ;"
+
+  set input [open $full_lef]
+  set output [open $::env(VIEW_FILE) w]
+  set layer ""
+  set opened 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+      puts $output $line
+      continue
+    }
+    set whole_die 0
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      set whole_die 1
+      foreach value [list $x0 $y0 $x1 $y1] bound $die_box {
+        if {abs($value - $bound) > 1e-6} {
+          set whole_die 0
+        }
+      }
+    }
+    if {$layer ni {M6 M7 M8 M9 V6 V7 V8 V9} && $whole_die} {
+      regexp {^\s*} $line indent
+      puts $output "$indent$south"
+      puts $output "$indent$west"
+      incr opened
+      continue
+    }
+    if {[string trim $line] eq "END"} {
+      set layer ""
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file delete $full_lef
+  if {$opened == 0} {
+    error "no blocked layer below M6 was opened over the keep-out"
+  }
+  puts "Abstract: keep-out opened on $opened layers below M6"
   exit
 }
 

@@ -18,6 +18,7 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   read_spef $::env(SPEF_FILE)
   set parasitics $::env(SPEF_FILE)
 } else {
+  source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

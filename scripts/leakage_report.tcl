@@ -15,6 +15,8 @@ set classes {RVT LVT SLVT SRAM}
 foreach class [concat $classes macro physical] {
   set cells($class) 0
   set leakage($class) 0.0
+  set clock_cells($class) 0
+  set clock_leakage($class) 0.0
 }
 set scene [sta::cmd_scene]
 foreach inst [get_cells *] {
@@ -35,7 +37,18 @@ foreach inst [get_cells *] {
     continue
   }
   incr cells($class)
-  set leakage($class) [expr {$leakage($class) + [lindex [sta::instance_power $inst $scene] 2]}]
+  set cell_leakage [lindex [sta::instance_power $inst $scene] 2]
+  set leakage($class) [expr {$leakage($class) + $cell_leakage}]
+
+  # Clock tree buffers and gates, by the nets they drive
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      incr clock_cells($class)
+      set clock_leakage($class) [expr {$clock_leakage($class) + $cell_leakage}]
+      break
+    }
+  }
 }
 
 # Table
@@ -59,6 +72,12 @@ foreach channel [list stdout $report] {
   }
   puts $channel [format "%-16s %8d %14.3f %7.1f%%" "standard cells" $total_cells [expr {$total_leakage * 1e6}] 100.0]
   puts $channel [format "%-16s %8d %14.3f" "macros" $cells(macro) [expr {$leakage(macro) * 1e6}]]
+  foreach class $classes {
+    if {$clock_cells($class) > 0} {
+      puts $channel [format "%-16s %8d %14.3f %7.1f%%" "clock tree $class" $clock_cells($class) \
+        [expr {$clock_leakage($class) * 1e6}] [expr {100.0 * $clock_leakage($class) / $total_leakage}]]
+    }
+  }
   if {$cells(physical) > 0} {
     puts $channel [format "%-16s %8d %14.3f" "physical-only" $cells(physical) [expr {$leakage(physical) * 1e6}]]
   }
