@@ -6,8 +6,12 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases by
 hand and reported faults they could show. A second review of the corrected
 plan added three cases (rows 12 to 14). Every row below has a test or run in
-this repository; the column on the right names it. Bench runs are named by
-their plusargs (``test=NAME``).
+this repository; the column on the right names it, and the runs that cover
+it on the head of the repository. Bench runs are named by their plusargs
+(``test=NAME``); the sign-off command runs every one of them on the RTL and
+on the synthesized and final netlists, so each sign-off run covers them.
+Run r05 is the sign-off of the closed layout from a clean checkout, r06 the
+leakage recovery, and r07 the release run of both.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +29,7 @@ their plusargs (``test=NAME``).
      - Each macro has its own address register: the odd macro reads row
        ``b[2:1]``, the even macro ``(b[2:1] + b[0]) mod 4``.
      - model ``TableTest`` and ``InterpolationTest``; bench ``test=render``
-       (a distinct value in every bin, b = 0 to 7 with the wrap)
+       (a distinct value in every bin, b = 0 to 7 with the wrap); r05, r07
    * - 2
      - A quantizer with 17 levels gives index 16 for d = +2.0, which wraps to
        index 0, the sample at -2 pixels.
@@ -33,7 +37,7 @@ their plusargs (``test=NAME``).
      - ``clamp(floor(4d), -8, 7) + 8`` for d and t, 16 levels from -2.00 to
        +1.75 pixels.
      - model ``QuantizerTest``; bench ``test=render`` (d and t at -2.0,
-       +1.75, +2.0 and beyond 3, in four directions)
+       +1.75, +2.0 and beyond 3, in four directions); r05, r07
    * - 3
      - An empty tile gave no beats and no ``pix_tlast``; one null pass per
        pass missed the drain limit.
@@ -41,7 +45,8 @@ their plusargs (``test=NAME``).
      - An empty tile skips the lanes: the output stage sends its 16 beats of
        ``clamp(OFFSET)`` once the passes ahead of it have arrived.
      - bench ``test=sizes`` and ``test=workload`` (empty tile alone, between
-       E = 2 tiles, after a 256-record tile), overhead at most 29
+       E = 2 tiles, after a 256-record tile), overhead at most 29; r05
+       (overhead 24), r07
    * - 4
      - A 32-bit write can't update half of a 64-bit table word: the macro
        has no write mask, and the kit's model ORs writes and hides it.
@@ -50,14 +55,14 @@ their plusargs (``test=NAME``).
        through a 64-bit holding register; the project's macro model
        overwrites.
      - bench ``test=registers`` (distinct samples loaded and read back from
-       every lane, both write orders)
+       every lane, both write orders); r05, r07
    * - 5
      - With three lanes, pixel 4p+k skips pixels and addresses 64 to 86, and
        credits counted in passes overflow.
      - medium
      - Pixel 3p+k, lanes 1 and 2 idle in pass 21, credits counted in beats.
-     - bench with ``LANES = 3`` (``make bench-lanes3``); model
-       ``LanesTest``
+     - bench with ``LANES = 3`` (``make bench-lanes3``, run on the head
+       for r05); model ``LanesTest``
    * - 6
      - A short ``rst_n`` pulse during an APB access hangs the bus, or a done
        table write is reported with PSLVERR.
@@ -66,40 +71,45 @@ their plusargs (``test=NAME``).
        into ``clk``, answers with the error bit and no effect while the core
        is in reset, and holds its acknowledge until the request falls.
      - bench ``test=reset_phase`` (584 accesses, each met by a ``rst_n``
-       pulse of 0.3 to 25 ns at a different phase)
+       pulse of 0.3 to 25 ns at a different phase); r05, r07
    * - 7
      - With ``pix_tready`` low and the clock gates closed, ``rst_n`` never
        reaches the output registers, and old beats leave after release.
      - high
      - Every clock gate is held open in reset, and ``edge_tready`` and
        ``pix_tvalid`` are forced low by the asynchronously asserted reset.
-     - bench ``test=reset_core``; ``make reset-xsim``
+     - bench ``test=reset_core``; ``make reset-xsim`` on both routed
+       netlists; r05, r06, r07
    * - 8
      - The pixel output budget looked too small for the clock tree's
        insertion delay.
      - high as raised
      - No change to the budget: it counts from the mean clock arrival at the
        registers, and port registers hang on leaves near that arrival.
-     - sign-off timing and clock checks in ``func`` at SS and FF
+     - sign-off timing and clock checks in ``func`` at SS and FF (port
+       register skew 11.3 ps in ``func``, 19.1 ps in ``shift``, limit
+       44.5 ps, r05); r05, r07
    * - 9
      - Full products in one stage miss the period at SS.
      - high
      - Operands are recoded a stage early, products leave in carry-save
        form, stages are cut for RVT logic.
-     - placed timing at SS per stage (runs/)
+     - placed timing at SS per stage (r02), and the worst endpoints after
+       routing beside their placed slack (r05)
    * - 10
      - The power behind the IR budget was too low, and idle macros burned
        clock power.
      - medium
      - Each macro has its own clock gate; the grid is sized from a placed
        power report with each SRAM at 2 mW or more.
-     - sign-off power and IR runs on the workload
+     - sign-off power and IR runs on the workload (r05, r07), and the
+       clock-gating share of the register report (r05)
    * - 11
      - The utilization target differed from the placer's own figure.
      - medium
      - Utilization counts cell and macro area of the netlist entering
        placement, scan flops in, over the whole core.
-     - ``make check-floorplan`` in CI
+     - ``make check-floorplan`` in CI on every landing
    * - 12
      - An empty tile B between tile A and a one-record tile C: C's results
        collide with B's beats, and under back-pressure C reserves the FIFO
@@ -109,7 +119,7 @@ their plusargs (``test=NAME``).
        sequencer leaves 16 issue slots free, so C's first result reaches the
        output stage only after B's last beat is formed.
      - bench ``test=order`` and ``test=stalls`` (A, empty B, C with E = 1,
-       with and without back-pressure)
+       with and without back-pressure); r05, r07
    * - 13
      - An asynchronous reset edge just before a clock edge opens a closed
        macro clock gate as its latch closes, and can split one table write
@@ -119,7 +129,7 @@ their plusargs (``test=NAME``).
        low; resets, gate enables and the in-reset flag come from a copy
        asserted and released on the clock. ``presetn`` is treated the same.
      - bench ``test=reset_phase``, and ``test=reset_core`` (six resets of an
-       idle engine within 2 ps of a clock edge, tables read back)
+       idle engine within 2 ps of a clock edge, tables read back); r05, r07
    * - 14
      - Stopping is undefined for tiles already accepted or half received,
        and a half-received tile can keep the engine from ever being idle.
@@ -127,4 +137,5 @@ their plusargs (``test=NAME``).
      - After ``RUN`` falls the engine receives the tile it has begun,
        renders and sends every accepted tile with the settings in force,
        then reports idle.
-     - bench ``test=order`` (``RUN`` cleared while a tile is half received)
+     - bench ``test=order`` (``RUN`` cleared while a tile is half received);
+       r05, r07

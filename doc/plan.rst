@@ -218,7 +218,17 @@ therefore hangs on a leaf near the mean arrival and sits at the east edge.
 with the 10% derate of a typical-only view, so the 4:1 sample select and
 the wire to the sample registers have about 560 ps. The 50 ps hold at the
 macro's inputs (55 ps derated) is bought partly by clocking each macro
-ahead of its address registers and partly by hold buffers.
+ahead of its address registers and partly by hold buffers. These are
+estimates, as is every timing, power and drop figure that rests on the
+macro's typical-only view.
+
+**Repair margins.** The flow repairs setup to 10 ps and hold to 22 ps of
+slack on estimated wires. Sign-off's extraction of the first routed layout
+read the short scan hops (a flop's output straight into the next flop's
+scan input) up to 6 ps worse than the global-route estimate, so the hold
+margin is the 15 ps that we want to keep at sign-off plus 7 ps (runs r04
+and r05). The leakage recovery works on the extracted layout itself and
+keeps 10 ps of setup and 15 ps of hold.
 
 **Tile overhead.** From the cycle after a tile's last record is accepted,
 the record input takes 2 cycles, the sequencer 3 to the broadcast register,
@@ -228,7 +238,13 @@ rendering, and an empty tile that meets an idle engine is out after 24
 (bench figure of run r03), against the limit of 29.
 
 **IR drop.** The limit is 3% of the supply per rail, 21 mV at the typical
-corner's 0.7 V, with each SRAM taken at 2 mW or more.
+corner's 0.7 V, with each SRAM taken at 2 mW or more. Sign-off can only add
+a fixed power to each macro on top of what its model gives on the
+workload, and the two edge buffers draw less than 2 mW there (about 1.9
+and 1.6 mW), so each SRAM is charged its model's power plus 2 mW. The drop
+check therefore sees 20 mW more than the workload draws. Both figures are
+given with each run, the workload's power from the models alone and the
+power charged to the drop check.
 
 Memories
 ========
@@ -350,6 +366,18 @@ LVT. After closure a recovery stage on the routed database swaps cells by
 slack towards RVT until SLVT is at most 28% and RVT at least 35% of the
 standard cells (physical-only cells excluded), with setup and hold met at
 SS and FF. Leakage is reported at TT by Vt class before and after.
+
+The closed layout already lies within the mix, so recovery goes further
+and takes back all the leakage that the slack allows. Cells move to RVT,
+or from SLVT to LVT, largest saving first, wherever setup keeps 10 ps and
+hold 15 ps in both modes at SS, TT and FF on the extracted closed layout.
+The flavours of a cell share its size, pins and metal, so nothing moves and
+no wire changes. The clock tree keeps its LVT buffers, although they end
+as about a quarter of the standard cells' leakage. Its insertion delay and
+skew are what the port budgets, the hold repair and the timing models were
+built on, and RVT buffers would lengthen it by roughly a quarter at SS and
+move the port registers off the mean arrival. That is a new clock tree and
+a new closure, not an ECO. Run r06 gives the figures.
 
 RTL freeze
 ==========

@@ -2,10 +2,11 @@
 Runs
 ====
 
-One row for each run that decided something. Slacks are setup and hold at
-the SS corner in ps, against 889 ps with 27 ps setup uncertainty and 5%
-derates; area is the netlist's cell and macro area in um2. A dash means the
-stage did not reach that figure.
+One row for each run that decided something. Slacks are in ps, the worst
+setup at SS and the worst hold of every corner and mode, against 889 ps with
+27 ps setup uncertainty and 5% derates. Area is the netlist's cell and macro
+area in um2. A dash means the stage did not reach that figure. Slacks rest
+on the SRAMs' typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +52,22 @@ stage did not reach that figure.
      - 0
      - 0
      - 12,057 (5,035 cells, 7,022 macros)
+   * - r05
+     - GDS from a clean checkout, whole sign-off (PASS), hold margin 22 ps
+     - +105.4
+     - 0
+     - +16.8
+     - 0
+     - 0
+     - 12,168 (5,146 cells, 7,022 macros)
+   * - r06
+     - leakage recovery, whole sign-off of the recovered layout (PASS)
+     - +10.3
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 12,168
 
 Records:
 
@@ -61,3 +78,8 @@ Records:
 - ``r03_bench.rst``: testbench figures, the empty-tile overhead and its fix
 - ``r04_first_pass.rst``: clock tree, routing, GDS and the whole sign-off;
   the Vt mix and leakage baseline
+- ``r05_closure.rst``: the clean-checkout sign-off of the head, the hold
+  margin, the worst endpoints after routing beside their placed slack,
+  clock gating, scan, power and clock figures
+- ``r06_recovery.rst``: leakage recovery, the Vt mix and leakage before and
+  after, and the cells that keep a low Vt

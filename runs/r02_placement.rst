@@ -9,12 +9,16 @@ placement, the chain stitch and the timing-driven global placement.
 Floorplan: die 177.282 x 126.630 um, 53.0% of the core as the placer
 counts it (scan flops in), keep-out 20% x 25% at the northeast corner with
 no cell inside and M1 to M5 blocked. Macros at the positions the plan
-gives, pins by interface on their edges. Scan: 6,642 flops on 16 chains,
-15 ``clk`` chains of 437 or 438 flops and one ``pclk`` chain of 83.
+gives, pins by interface on their edges. Scan: 6,644 flops on 16 chains,
+15 ``clk`` chains of 437 or 438 flops and one ``pclk`` chain of 83. (This
+record first gave 6,642; run r05 rebuilt the placement and counted the
+chains again.)
 ``make check-floorplan`` passed 331 items and failed, as it must, on the
 settings file with M8 as a routing layer.
 
-Timing after global placement, SS, estimated parasitics, ideal clocks:
+Timing after global placement, SS, estimated parasitics, ideal clocks.
+Paths through the SRAMs use their typical-only view with a 10% derate, so
+these slacks are estimates:
 
 .. list-table::
    :header-rows: 1

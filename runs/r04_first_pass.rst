@@ -22,6 +22,9 @@ netlists, found what had to change:
   the north and south edges, where the M6/M7 step at 21.6 um carried the
   macros' current. At the mesh's 10.8 um pitch it reads 1.17%.
 
+The SRAMs have a typical-only timing and power view (derated 10% for
+timing), so the slack, power and drop figures below are estimates.
+
 .. list-table::
    :header-rows: 1
 

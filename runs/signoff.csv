@@ -7,16 +7,37 @@ halfbeak,bench_tile_overhead_cycles,24
 halfbeak,bench_tiles,72
 halfbeak,bench_workload_end_ns,105255
 halfbeak,bench_workload_start_ns,72112
-halfbeak,cell_area_um2,5034.63
+halfbeak,cell_area_um2,5145.5
 halfbeak,core_area_um2,22027.2
 halfbeak,die_area_um2,22353.6
 halfbeak,excepted_endpoints,1012
 halfbeak,exceptions,19
-halfbeak,hold_slack_ns,0.008926
+halfbeak,hold_slack_ns,0.0168
 halfbeak,max_delays_ns,15.889
 halfbeak,period_ns,0.889
-halfbeak,power_mw,67.6224
-halfbeak,setup_slack_ns,0.098126
+halfbeak,power_mw,67.8129
+halfbeak,setup_slack_ns,0.105377
 halfbeak,synth_cells,25544
 halfbeak,timed_endpoints,27895
-halfbeak,wire_length_um,196209
+halfbeak,wire_length_um,197084
+halfbeak_recovered,bench_cycles,37283
+halfbeak_recovered,bench_idle_end_ns,107158
+halfbeak_recovered,bench_idle_start_ns,105380
+halfbeak_recovered,bench_records,2312
+halfbeak_recovered,bench_tile_overhead_cycles,24
+halfbeak_recovered,bench_tiles,72
+halfbeak_recovered,bench_workload_end_ns,105255
+halfbeak_recovered,bench_workload_start_ns,72112
+halfbeak_recovered,cell_area_um2,5145.5
+halfbeak_recovered,core_area_um2,22027.2
+halfbeak_recovered,die_area_um2,22353.6
+halfbeak_recovered,excepted_endpoints,1012
+halfbeak_recovered,exceptions,19
+halfbeak_recovered,hold_slack_ns,0.016627
+halfbeak_recovered,max_delays_ns,15.889
+halfbeak_recovered,period_ns,0.889
+halfbeak_recovered,power_mw,67.7414
+halfbeak_recovered,setup_slack_ns,0.010346
+halfbeak_recovered,synth_cells,25544
+halfbeak_recovered,timed_endpoints,27895
+halfbeak_recovered,wire_length_um,197084

@@ -25,8 +25,8 @@ committed = "views/halfbeak_*.lib"
 built = "build/handoff/halfbeak_*.lib"
 
 # Recovery targets
-# Leakage at TT, macros included, below the closed layout's 1.3017 mW
-# (run r04).
+# Leakage at TT, macros included, below the closed layout's 1.3023 mW
+# (run r05).
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.2980

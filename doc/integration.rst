@@ -1,0 +1,337 @@
+=======================================
+Halfbeak-REND engine: integration notes
+=======================================
+
+Halfbeak-REND renders the reference image of a mask for the comparator of
+the mask inspector, one 8x8-pixel tile at a time. The edge sorter sends each
+tile as half-edge records on a 64-bit AXI4-Stream, four pixel lanes sum
+samples read from table SRAMs of their own, and 12-bit gray levels leave four
+to a beat on a second stream. Tables and settings load over APB. The chip carries 32
+engines, and each is one flat ASAP7 block of 176.904 x 126.360 um with ten
+256x64 SRAMs, closed at 1.125 GHz (889 ps at SS).
+
+Figures marked (r05) come from the whole sign-off of the closed layout. The
+views handed over are written from the same layout after leakage recovery,
+an ECO that swaps cells between Vt flavours of one footprint. Pins, outline,
+grid, placement, clock tree and wires stay as described here. Leakage and the
+Vt mix change, and both layouts' figures are given below.
+
+Pins
+====
+
+Signal pins are 0.024 x 0.084 um shapes at the die edge, and the north edge
+has none. Within a bus bit 0 lies at the south or west end, except for
+``scan_out``, whose bit 0 is at the east end.
+
+=====  =====  ====  ==================  =========================================
+Side   Layer  Pins  Position (um)       Ports
+=====  =====  ====  ==================  =========================================
+West   M4     68    y 45.324 to 79.836  ``edge_tdata[63:0]``, ``edge_tvalid``,
+                                        ``edge_tlast``, ``edge_tuser``,
+                                        ``edge_tready``
+East   M4     67    y 2.700 to 92.076   ``pix_tdata[63:0]``, ``pix_tvalid``,
+                                        ``pix_tlast``, ``pix_tready``
+South  M5     83    x 19.356 to 33.228  ``pclk``, ``presetn``, ``apb_paddr[11:0]``,
+                                        ``apb_penable``, ``apb_prdata[31:0]``,
+                                        ``apb_pready``, ``apb_psel``,
+                                        ``apb_pslverr``, ``apb_pwdata[31:0]``,
+                                        ``apb_pwrite``
+South  M5     18    x 80.940 to 86.556  ``scan_en``, ``scan_mode``, ``scan_in[15:0]``
+South  M5     2     x 88.236, 88.668    ``clk``, ``rst_n``
+South  M5     16    x 89.436 to 90.156  ``scan_out[15:0]``
+Top    M9     2     x 1.54 to 175.94    ``VDD`` (16 straps), ``VSS`` (17 straps)
+=====  =====  ====  ==================  =========================================
+
+The routed DEF and the abstract both list 254 signal pins and 2 supply
+pins. The pitch is about 0.52 um for the record pins, 1.35 um for the pixel
+pins and 0.17 um for the register bus. The scan outputs are packed on the M5
+track pitch (0.048 um) and must be fanned out by the top.
+
+Supply
+======
+
+``VDD`` and ``VSS`` are the only supply nets. Their pins are the vertical M9
+straps of the grid, 1.6 um wide on a 10.8 um pitch for each net, from y 0.531
+to 125.829 um. Each VSS strap lies 1.0 um west of a VDD strap, and one more
+VSS strap runs at the east edge. Below them lie an M8 mesh of the same width
+and pitch, M6 and M7 straps every 10.8 um, M5 straps every 5.4 um and the M1
+and M2 rails.
+
+The top must connect to every strap, because the drop figures below hold the
+supply ideal on all 33 of them. The straps stop 0.531 um inside the north and
+south edges and are reached from above through V9 or by overlapping them on
+M9.
+
+Keep-out
+========
+
+The northeast corner, 20% of the width by 25% of the height, is reserved for
+the process monitor and thermal sensor of the engine, which are not part of
+the block. In the DEF it runs from (141.534, 94.770) um to the die corner,
+which is 35.370 x 31.590 um on the site and row grid. The DEF holds a placement
+blockage and routing blockages on M1 to M5 over exactly that rectangle, and
+the rows stop at its west edge.
+
+==========  ==================================================================
+Layers      What the block has in the keep-out
+==========  ==================================================================
+Cells       none (no rows, placement blockage)
+M1 to M5    nothing (routing blockage)
+M6, M7      the grid's VDD and VSS straps and their vias, no signal wire (r05)
+M8, M9      the supply mesh, with 3 VDD and 4 VSS pin straps crossing it
+==========  ==================================================================
+
+The router may use M6 and M7 over the corner, but no signal wire entered it
+in the closed layout, and the recovery ECO moves no wire. M1 to M5 are free
+for the monitor and sensor. The abstract obstructs every layer in use over
+the whole die, except that every layer below M6 is left open over the
+keep-out, so the monitor and sensor can be placed from it.
+
+Clocks and resets
+=================
+
+``clk`` (889 ps) and ``pclk`` (10 ns, APB) are asynchronous to each other.
+The ``clk`` tree is an H-tree of LVT buffers rooted at the south-centre pin.
+The clock gates of the macros are tapped early, and the macros are clocked
+about 80 ps ahead of the registers to buy hold at their pins. ``pclk`` has a
+small tree at the south edge.
+
+========  ======  ====================  =================  ================
+Clock     Corner  Mean at the           Registers,         Macros,
+                  registers (r05)       min to max         min to max
+========  ======  ====================  =================  ================
+``clk``   SS      276 ps                268 to 310 ps      190 to 236 ps
+``clk``   FF      157 ps                146 to 178 ps      106 to 136 ps
+``pclk``  SS      94 ps                 92 to 96 ps
+``pclk``  FF      53 ps                 51 to 54 ps
+========  ======  ====================  =================  ================
+
+Arrivals count from the clock pin. The mean is the sign-off's, midway
+between early and late arrival over the rising-edge registers (199 ps and
+68 ps at TT, r05). The ranges come from the clock report by group of sinks, on
+the flow's extraction without derates, whose ``clk`` means read 284 ps and
+160 ps. The ``clk`` skew is 41 ps at SS (r05). The timing models count
+every arc from the clock pins, so they carry this insertion delay.
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers (``u_rst_sync_core`` for ``rst_n``, and ``u_rst_sync_apb`` and
+``u_rst_sync_apb_core`` for ``presetn`` on each clock). In each, a first
+pair of flops is cleared at once and only forces the port handshakes low
+(``edge_tready``, ``pix_tvalid``, ``apb_pready``). Every other register is
+reset from a second pair, on the clock, two cycles later. The clock must run
+while a reset is asserted, and the core is released 3 to 4 ``clk`` cycles
+after ``rst_n`` rises. The edge sorter and the comparator must be reset with
+``rst_n`` (interface specification, Resets).
+
+An APB access crosses into the core by a four-phase request and acknowledge
+handshake, each strobe through a two-flop synchronizer. Address, direction
+and write data are held while the request is high, and read data and the
+error bit while the acknowledge is high, so those buses need no synchronizer.
+Sign-off found 88 crossings, each of a listed kind (r05).
+
+Port budgets and the edge sorter
+================================
+
+Every budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. The constraints take it from ``at_mean_arrival``,
+which names the register nearest the mean as the reference pin, and the
+handed-over SDC writes that pin out. Minimum delays are 0 on every port.
+
+=====  ======  ======  =====  ================================================
+Clock  Input   Output  Load   Ports
+=====  ======  ======  =====  ================================================
+clk    355 ps                 ``edge_tdata``, ``edge_tvalid``, ``edge_tlast``,
+                              ``edge_tuser``
+clk            355 ps  5 fF   ``edge_tready``
+clk            445 ps  10 fF  ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``
+clk    445 ps                 ``pix_tready``
+pclk   4.5 ns                 APB inputs
+pclk           4.5 ns  5 fF   ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+clk    1.0 ns  1.0 ns  5 fF   ``scan_in[14:0]``, ``scan_out[14:0]`` (shift)
+pclk   1.0 ns  1.0 ns  5 fF   ``scan_in[15]``, ``scan_out[15]`` (shift)
+=====  ======  ======  =====  ================================================
+
+The constraints drive every input, clocks included, with
+``BUFx2_ASAP7_75t_R``. The timing models leave these drivers out, because the
+driver on the clock pin would add its delay to every arc and show more hold
+margin than there is. The drivers of the top take their place.
+
+At SS in ``func`` the 125 port registers on ``clk`` lie within 11.3 ps
+(r05) of the mean, against a limit of 44.5 ps (5% of the period), and the 79
+on ``pclk`` within 1.3 ps (r05). The worst port-register skew is 19.1 ps
+(r05), in ``shift``.
+
+The edge sorter abuts the west edge, and its record pins must face the
+``edge_`` pins on the same M4 tracks. A record input arrives 355 ps after
+the mean clock of the registers, which leaves 889 - 355 - 27 = 507 ps
+inside, less setup. The sorter has 355 ps from the mean clock of its own
+registers to its pins, and 355 ps from the ``edge_tready`` pin to its
+registers, setup included. This holds while the top balances both blocks at
+the mean arrival of their registers, and skew between the two comes out of
+these 355 ps.
+
+Test mode
+=========
+
+=========  =============  ===========  ================  ================
+Mode       ``scan_mode``  ``scan_en``  ``clk``           ``pclk``
+=========  =============  ===========  ================  ================
+``func``   0              0            889 ps            10 ns
+``shift``  1              1            5 ns (200 MHz)    5 ns (200 MHz)
+=========  =============  ===========  ================  ================
+
+In ``shift`` every clock gate is open through its test enable, and
+``scan_mode`` bypasses the first pair of each reset synchronizer. Both test
+inputs must be held at 0 in ``func``.
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The ASAP7 scan flop
+has only an inverted output, so the scan input of each flop takes ``QN`` of
+the one before, and every stage inverts. The flop at position p (0 next to
+``scan_in``) holds at ``QN`` the bit shifted in, inverted p + 1 times, and
+``scan_out`` carries ``QN`` of the last flop. A tester sees a bit L shift
+cycles after it went in, unchanged on a chain of even length L and inverted
+on one of odd length. The pattern tool must model the inversion at every
+cell, with the order from the chain list of the layout (``scan_chains.tsv``).
+
+===========================  =====  ==========  ==============================
+Chains                       Clock  Flops each  At ``scan_out`` after L shifts
+===========================  =====  ==========  ==============================
+0, 1, 3, 5, 7, 9, 11, 13     clk    434         the bit shifted in
+2, 4, 6, 8, 10, 12, 14       clk    435         the bit shifted in, inverted
+15                           pclk   83          the bit shifted in, inverted
+===========================  =====  ==========  ==============================
+
+The chains hold 6,600 of the 6,606 registers (r05). The six left out are the
+asynchronously cleared pairs of the three reset synchronizers, which have no
+scan form. A load takes 435 shift cycles (2.18 us at 200 MHz).
+
+Exceptions the top must carry
+=============================
+
+The timing models leave out every exception with ``-to`` or ``-through``,
+and both models are written in ``func``. The top must therefore apply the
+bounds below in each mode on the pins of the block instance, with
+``-through`` where the pin does not end the path. The ``-from`` rows are
+listed too, so that the top holds each bound whole. Each maximum is a
+``set_max_delay -ignore_clock_latency``, and "cut" is a
+``set_false_path -hold``. The bounds between ``pclk`` and ``clk`` lie inside
+the block and need nothing at the top.
+
+=====  ===========================  ========  ====  ================================
+Mode   Paths                        Max (ps)  Hold  Reason
+=====  ===========================  ========  ====  ================================
+both   ``-from {rst_n presetn}``    889       cut   asynchronous assertion, release
+                                                    to the synchronizers and forced
+                                                    handshakes in one core period
+both   ``-from presetn``            10000           ``apb_pready`` is forced low
+       ``-to apb_pready``                           within one APB cycle
+func   ``-from scan_in[*]``,        889       cut   idle scan ports, kept short
+       ``-to scan_out[*]``
+shift  from the functional inputs,  5000      cut   idle functional ports, kept
+       to the functional outputs                    short
+=====  ===========================  ========  ====  ================================
+
+The functional ports are the ``edge_``, ``pix_`` and ``apb_`` ports.
+
+Power and IR drop
+=================
+
+Power was taken at TT on the workload test (``func``, 33.1 us (r05) of
+activity at the signed-off periods).
+
+=========================================================  ============
+Part                                                       Power (r05)
+=========================================================  ============
+Internal                                                   38.80 mW
+Switching                                                  7.71 mW
+Leakage                                                    1.30 mW
+Total from the cell and macro models                       47.81 mW
+Added for the drop check, 2 mW for each of the ten SRAMs   20.00 mW
+Total charged to the drop check (``power_mw``)             67.81 mW
+=========================================================  ============
+
+By group the 67.81 mW splits into 3.39 mW of clock, 8.69 mW of sequential
+and 6.67 mW of combinational cells and 49.06 mW of macros (r05). The macro
+figure holds the 20 mW added, and the macro models alone give 29.06 mW (r05,
+summed over the instances of the run). The workload power of the block is
+therefore 47.8 mW (r05). Glitches are not counted, as the activity comes from
+a simulation without cell delays.
+
+The specification gives the block 3% static drop per rail (21 mV at 0.7 V),
+with each SRAM taken at 2 mW or more. Sign-off adds 2 mW to the model power
+of every SRAM, and each counts at 3.6 to 5.3 mW.
+
+=======  ==================  ==============================================
+Rail     Static drop (r05)   Worst point
+=======  ==================  ==============================================
+``VDD``  1.17%, 8.2 mV       ``clkbuf_0__07268_`` at (32.7, 90.5) um
+``VSS``  1.08%, 7.6 mV       ``clkbuf_leaf_1__07252_`` at (59.5, 123.7) um
+=======  ==================  ==============================================
+
+The drop was computed with the supply ideal on the M9 straps. Drops of the
+levels of a hierarchy add, so the 3% is shared between the block and the
+chip's grid down to those straps. The block takes 1.17% of ``VDD`` and 1.08%
+of ``VSS``, which leaves 1.83% (12.8 mV) and 1.92% (13.4 mV) for the levels
+above.
+
+Leakage recovery
+================
+
+=======================================  ================  ================
+Figure (TT)                              Closed (r05)      Recovered (r06)
+=======================================  ================  ================
+Leakage, macros included                 1.302 mW          1.295 mW
+Leakage of the standard cells            11.835 uW         5.476 uW
+RVT cells                                29,012 (92.4%)    30,653 (97.6%)
+LVT cells                                1,739 (5.5%)      682 (2.2%)
+SLVT cells                               651 (2.1%)        67 (0.2%)
+=======================================  ================  ================
+
+The ten macros leak 1.289 mW (r05) of the total, which no swap touches. The
+Vt mix of the product asks for SLVT at most 28% and RVT at least 35% of the
+31,402 standard cells. The 530 clock buffers keep LVT and leak 1.26 uW of
+the recovered 5.476 uW. The recovered layout keeps 10.3 ps of setup slack at
+SS and 16.6 ps of hold (r06), and its drop and power equal the closed
+layout's to within 0.1 mW.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/handoff/`` from the recovered
+layout. Committed copies of the abstract and both timing models are kept in
+``views/``, and the sign-off of the recovered layout checks that they equal
+the rebuilt ones.
+
+=============  ========================  ============================================
+View           Files                     How it is made
+=============  ========================  ============================================
+Layout         ``halfbeak.gds``          the flow's own merge with the kit's cell
+                                         layouts, SRAMs as empty cells
+Abstract       ``halfbeak.lef``          ``write_abstract_lef`` with bloated layers,
+                                         every layer in use obstructed over the die
+Timing models  ``halfbeak_ss.lib``,      ``write_timing_model``, one corner a session,
+               ``halfbeak_ff.lib``       extracted parasitics, ``func`` SDC without
+                                         drivers
+Netlist        ``halfbeak.v``            the final stage's netlist
+Parasitics     ``halfbeak_ss.spef``,     one extraction, as the kit's rules have a
+               ``halfbeak_ff.spef``      single RC corner
+Constraints    ``halfbeak_func.sdc``,    each mode's own, written from the built tree
+               ``halfbeak_shift.sdc``    with propagated clocks and resolved reference
+                                         pins, driving cells without a library
+Leakage        ``halfbeak_leakage.txt``  standard-cell leakage at TT by Vt class,
+                                         closed and recovered
+=============  ========================  ============================================
+
+Each model is written in a session of its own, because with both corners
+loaded the fast model takes the slow corner's clock-to-output times.
+
+Estimates
+=========
+
+The SRAM (``fakeram_256x64``) has a timing view for the typical corner only,
+which every corner uses with a 10% derate on its delays, early and late.
+Every timing figure that touches the macros is therefore an estimate: the
+table reads, the reads and writes of the edge buffers, setup and hold at the
+macro pins and their minimum period. Power and IR drop rest on the power of
+the same view and are estimates too. The SRAM has no layout in the GDS,
+and DRC and LVS took it as its LEF pins.
