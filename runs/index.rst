@@ -68,6 +68,14 @@ on the SRAMs' typical-only view and are estimates.
      - 0
      - 0
      - 12,168
+   * - r07
+     - release run of both layouts from a clean checkout (PASS)
+     - +105.4, +10.3
+     - 0
+     - +16.8, +16.6
+     - 0
+     - 0
+     - 12,168
 
 Records:
 
@@ -83,3 +91,5 @@ Records:
   clock gating, scan, power and clock figures
 - ``r06_recovery.rst``: leakage recovery, the Vt mix and leakage before and
   after, and the cells that keep a low Vt
+- ``r07_release.rst``: the release run of release 1.0, both layouts under
+  the release bars
