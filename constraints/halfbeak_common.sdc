@@ -23,7 +23,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # Both resets are asserted asynchronously. The bound keeps the release to
 # the synchronizers and the forced port handshakes within one core period;
 # hold is not checked on an asynchronous input.
-set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # presetn forces apb_pready low within one APB cycle, which the bus's own
 # 4.5 ns output budget shares.
@@ -34,7 +34,7 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn] -to [get_por
 # two-flop synchronizer and a held bus; acknowledge, error and read data
 # return the same way. Each is bounded by one core period, so a value
 # settles before the synchronized strobe that qualifies it.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,7 +1,7 @@
-# Halfbeak-REND engine, functional mode (times in ps, loads in fF)
+# Functional mode of both speed grades; the grade's file sets core_period
 
 # Clocks
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -39,7 +39,7 @@ set_output_delay {*}$apb_side -min 0 $apb_outputs
 # Scan ports
 # They carry nothing in this mode and have no budget here. A bound of one
 # core period keeps their paths short; hold is not checked on them.
-set_max_delay -ignore_clock_latency 889 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 889 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency $core_period -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -1,4 +1,4 @@
-# Halfbeak-REND engine, scan shift mode (times in ps, loads in fF)
+# Scan shift mode of both speed grades; the grade's file sets core_period
 
 # Clocks
 # The tester drives both clocks at 200 MHz in shift.
