@@ -19,7 +19,7 @@ SYNTHESIZE = DESIGN_TOP=$(TOP) LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
 # The flow's make runs every stage in the layout tool; a Tcl script of the
 # project runs in it by PNR_SCRIPT, with its inputs in the environment.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_DIR)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES)
 PNR_SCRIPT = $(LAYPNR) -exit -no_init -threads $(NUM_CORES)
 
