@@ -1,4 +1,4 @@
-include = ["signoff/halfbeak.limits.toml", "signoff/halfbeak_design.toml"]
+include = ["signoff/halfbeak.limits.toml", "signoff/halfbeak_design.toml", "signoff/halfbeak_modes.toml"]
 
 [vars]
 # The flow's work folder; a trial layout is judged with -D layout=FOLDER.

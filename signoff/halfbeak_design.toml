@@ -1,15 +1,7 @@
-# Modes, macros, scan, structure, crossings and power of the halfbeak
-# engine, for the closed and the recovered layout alike
+# Macros, scan, structure and crossings of the halfbeak engine, for both
+# speed grades and for the closed and the recovered layouts alike
 
 design = "design.json"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/halfbeak_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/halfbeak_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -72,11 +64,3 @@ scheme = "other"
 modes = ["func"]
 from = ["presetn"]
 reason = "the asynchronous copy of presetn stops a new request at once, which the handshake's request flag (and, where synthesis keeps it apart, its release flag) sees; a request starts only while that copy is high, and its release comes through the synchronizer"
-
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-# Each SRAM is charged 2 mW on top of what the workload's activity gives it,
-# so that the drop is taken with every macro at 2 mW or more.
-macro_mw.fakeram_256x64 = 2.0

@@ -1,4 +1,4 @@
-include = ["signoff/halfbeak.limits.toml", "signoff/halfbeak_design.toml"]
+include = ["signoff/halfbeak.limits.toml", "signoff/halfbeak_design.toml", "signoff/halfbeak_modes.toml"]
 name = "halfbeak_recovered"
 
 [vars]
