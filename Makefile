@@ -7,10 +7,20 @@ SHELL := /bin/bash
 TOP       := halfbeak
 LANES     ?= 4
 NUM_CORES ?= 4
+
+# Speed grade
+# The 1.125 GHz grade builds in build/, and GRADE=fast, the 1.25 GHz grade,
+# in build/fast/, from the same RTL. Each grade has its own constraints,
+# flow settings and sign-off level.
+GRADE     ?=
+LEVEL     := $(TOP)$(if $(GRADE),_$(GRADE))
+BUILD     := build$(if $(GRADE),/$(GRADE))
+FLOW_CONFIG   := flow/config$(if $(GRADE),_$(GRADE)).mk
+FLOW_SETTINGS := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG))
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
-SDC       ?= constraints/halfbeak_func.sdc
+SDC       ?= constraints/$(LEVEL)_func.sdc
 SDC_FILES  = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -18,10 +28,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-SYNTH_DIR    := build/synth
-FLOW_DIR     := build/flow
-EQUIVALENCE_DIR  := build/equivalence
-STAMPS       := build/stamps
+SYNTH_DIR    := $(BUILD)/synth
+FLOW_DIR     := $(BUILD)/flow
+EQUIVALENCE_DIR  := $(BUILD)/equivalence
+STAMPS       := $(BUILD)/stamps
 RESULTS      := $(FLOW_DIR)/results/asap7/$(TOP)/base
 REPORTS      := $(FLOW_DIR)/reports/asap7/$(TOP)/base
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -29,14 +39,14 @@ FLOORPLAN_ODB := $(RESULTS)/2_floorplan.odb
 PLACED_ODB    := $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF    := $(RESULTS)/3_3_place_gp.def
 SCAN_CHAINS   := $(RESULTS)/scan_chains.tsv
-PICTURE       := doc/halfbeak_placed.png
+PICTURE       := doc/$(LEVEL)_placed.png
 
 # Libraries the equivalence check reads for the placed netlist
 EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-fails equivalence early picture ci-flow clean-flow FORCE \
+.PHONY: all synth floorplan place check-floorplan check-floorplan-fails check-dropin-fails equivalence early picture ci-flow clean-flow FORCE \
   ci model-test bench bench-lanes3 cases
 all: place
 
@@ -65,10 +75,26 @@ synth: $(SYNTH_NETLIST)
 # The flow starts from the synthesized netlist. Its constraints are read
 # through a file that sources the project's own, so that they find their
 # neighbours from the flow's results folder too.
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl \
-  flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl \
+  flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl tools/tools.mk \
+  $(if $(GRADE),$(FLOORPLAN_SOURCE) flow/floorplan_dropin.tcl flow/dropin_checks.tcl)
 
-$(STAMPS)/floorplan.sum: FORCE | $(SYNTH_NETLIST)
+# A speed grade is a drop-in for the released layout: its floorplan is
+# read from the closed layout of the 1.125 GHz grade, which must be built
+# first. CI, which has no closed layout, reads the placed one; the two hold
+# the same outline, rows, keep-out, pins, macros and grid.
+DROPIN_REFERENCE ?= build/flow/final/$(TOP).def
+FLOORPLAN_SOURCE := $(BUILD)/floorplan_source.tcl
+
+$(FLOORPLAN_SOURCE): FORCE
+	@test -s $(DROPIN_REFERENCE) || { echo "No released layout $(DROPIN_REFERENCE): build the 1.125 GHz grade first"; exit 1; }
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) REFERENCE_DEF=$(DROPIN_REFERENCE) SOURCE_FILE=$@.new \
+	  $(PNR_SCRIPT) flow/dropin_source.tcl > $(@D)/floorplan_source.log 2>&1 || { tail -20 $(@D)/floorplan_source.log; exit 1; }
+	tail -1 $(@D)/floorplan_source.log
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sum: FORCE | $(SYNTH_NETLIST) $(if $(GRADE),$(FLOORPLAN_SOURCE))
 	$(call stamp,$(FLOORPLAN_INPUTS),NUM_CORES=$(NUM_CORES) SDC=$(SDC))
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum
@@ -83,7 +109,7 @@ floorplan: $(FLOORPLAN_ODB)
 # Placement
 # Scan chains are stitched after the first global placement, and the flow
 # fails in its checks after the second.
-PLACE_INPUTS = $(FLOORPLAN_ODB) $(SDC_FILES) flow/config.mk flow/scan_stitch.tcl flow/place_checks.tcl \
+PLACE_INPUTS = $(FLOORPLAN_ODB) $(SDC_FILES) $(FLOW_SETTINGS) flow/scan_stitch.tcl flow/place_checks.tcl \
   flow/write_def.tcl tools/tools.mk
 
 $(STAMPS)/place.sum: FORCE | $(FLOORPLAN_ODB)
@@ -98,15 +124,35 @@ place: $(PLACED_DEF)
 
 # Floorplan and scan targets, held to the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(PLATFORM_DIR)/lef \
-  --chains $(SCAN_CHAINS) --settings flow/config.mk
+  --chains $(SCAN_CHAINS) --settings $(FLOW_CONFIG) $(if $(GRADE),--reference $(DROPIN_REFERENCE))
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN)
 
 # The check must fail on the bad settings kept with the tests.
 check-floorplan-fails: $(PLACED_DEF)
-	status=0; $(CHECK_FLOORPLAN:flow/config.mk=tests/cases/floorplan_routing_layers.mk) || status=$$?; \
+	status=0; $(CHECK_FLOORPLAN:$(FLOW_CONFIG)=tests/cases/floorplan_routing_layers.mk) || status=$$?; \
 	  test $$status -eq 1
+ifneq ($(GRADE),)
+	$(MAKE) check-dropin-fails
+endif
+
+# A speed grade must also fail against a released layout with one pin
+# moved two tracks north.
+DROPIN_BAD := $(BUILD)/checks/dropin_fails
+
+check-dropin-fails: $(PLACED_DEF)
+	mkdir -p $(DROPIN_BAD)
+	awk '/^ *- pix_tlast / { pin = 1 } \
+	  pin && /\+ (FIXED|PLACED) \(/ && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) { \
+	    split(substr($$0, RSTART + 2, RLENGTH - 4), place, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "( " place[1] " " place[2] + 288 " )" substr($$0, RSTART + RLENGTH); pin = 0 } \
+	  { print }' $(DROPIN_REFERENCE) > $(DROPIN_BAD)/released.def
+	! cmp -s $(DROPIN_REFERENCE) $(DROPIN_BAD)/released.def
+	status=0; $(CHECK_FLOORPLAN:$(DROPIN_REFERENCE)=$(DROPIN_BAD)/released.def) > $(DROPIN_BAD)/check.log || status=$$?; \
+	  grep FAIL $(DROPIN_BAD)/check.log; test $$status -eq 1
+	grep -qx 'FAIL pin pix_tlast has its released shape and place: .*' $(DROPIN_BAD)/check.log
+	test $$(grep -c FAIL $(DROPIN_BAD)/check.log) -eq 1
 
 # Equivalence of the placed netlist with the RTL
 EQUIVALENCE_INPUTS = $(RTL_FILES) $(SYNTH_NETLIST) $(PLACED_ODB) flow/write_netlist.tcl tools/tools.mk
@@ -133,7 +179,7 @@ equivalence: $(EQUIVALENCE_DIR)/passed
 
 # Constraints and taps before routing
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 
 # Picture of the placed layout for the documents
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
@@ -165,7 +211,10 @@ bench-lanes3:
 	tb/lanes3.sh
 
 # What CI runs on every landing
+# The 1.25 GHz grade follows the 1.125 GHz one through placement, with the
+# released floorplan read from the placed layout of the latter.
 ci: model-test bench ci-flow
+	$(MAKE) ci-flow GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
 
 # Back end
 # Clock tree, routing and the final database run on more threads than the
@@ -184,7 +233,7 @@ FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 
 # Clock tree
 # Repair and detailed placement of the placed design, then the tree.
-CTS_INPUTS = $(PLACED_DEF) $(SDC_FILES) flow/config.mk flow/cts.tcl flow/cts_repair.tcl tools/tools.mk
+CTS_INPUTS = $(PLACED_DEF) $(SDC_FILES) $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl tools/tools.mk
 
 $(STAMPS)/cts.sum: FORCE | $(PLACED_DEF)
 	$(call stamp,$(CTS_INPUTS),BACKEND_CORES=$(BACKEND_CORES))
@@ -197,7 +246,7 @@ cts: $(CTS_ODB)
 
 # Global routing
 $(STAMPS)/grt.sum: FORCE | $(CTS_ODB)
-	$(call stamp,$(CTS_ODB) flow/config.mk tools/tools.mk,BACKEND_CORES=$(BACKEND_CORES))
+	$(call stamp,$(CTS_ODB) $(FLOW_SETTINGS) tools/tools.mk,BACKEND_CORES=$(BACKEND_CORES))
 
 $(GRT_ODB): $(STAMPS)/grt.sum
 	rm -f $(GRT_ODB)
@@ -207,7 +256,7 @@ grt: $(GRT_ODB)
 
 # Detailed routing, with filler cells placed ahead of it
 $(STAMPS)/route.sum: FORCE | $(GRT_ODB)
-	$(call stamp,$(GRT_ODB) flow/config.mk flow/fill_rows.tcl tools/tools.mk,BACKEND_CORES=$(BACKEND_CORES))
+	$(call stamp,$(GRT_ODB) $(FLOW_SETTINGS) flow/fill_rows.tcl tools/tools.mk,BACKEND_CORES=$(BACKEND_CORES))
 
 $(ROUTED_ODB): $(STAMPS)/route.sum
 	rm -f $(ROUTED_ODB)
@@ -219,7 +268,7 @@ route: $(ROUTED_ODB)
 # Sign-off reads the DEF, written from the final database, and the GDS,
 # streamed from the flow's own DEF beside its results.
 $(STAMPS)/final.sum: FORCE | $(ROUTED_ODB)
-	$(call stamp,$(ROUTED_ODB) flow/config.mk flow/final_checks.tcl flow/write_def.tcl tools/tools.mk,)
+	$(call stamp,$(ROUTED_ODB) $(FLOW_SETTINGS) flow/final_checks.tcl flow/write_def.tcl tools/tools.mk,)
 
 $(FINAL_GDS): $(STAMPS)/final.sum
 	rm -rf $(FINAL_DIR)
@@ -236,7 +285,7 @@ final: $(FINAL_GDS)
 # The closed layout's parasitics come from sign-off's own extraction, in a
 # folder of their own. The flow's final stage then writes the recovered
 # database, netlist, parasitics and GDS as a variant of the flow.
-RECOVER_DIR       := build/recover
+RECOVER_DIR       := $(BUILD)/recover
 RECOVERED_RESULTS := $(FLOW_DIR)/results/asap7/$(TOP)/recovered
 RECOVERED_ODB     := $(RECOVERED_RESULTS)/6_final.odb
 RECOVERED_DIR     := $(FLOW_DIR)/final_recovered
@@ -252,14 +301,14 @@ RECOVERY_HOLD_MARGIN  := 15
 
 $(STAMPS)/recover.sum: FORCE | $(FINAL_GDS)
 	$(call stamp,$(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(SDC_FILES) eco/recover_leakage.tcl scripts/kit_views.tcl \
-	  flow/config.mk flow/write_def.tcl signoff/$(TOP).toml signoff/$(TOP)_design.toml tools/tools.mk,\
+	  $(FLOW_SETTINGS) flow/write_def.tcl signoff/$(LEVEL).toml signoff/$(TOP)_design.toml signoff/$(LEVEL)_modes.toml tools/tools.mk,\
 	  SETUP=$(RECOVERY_SETUP_MARGIN) HOLD=$(RECOVERY_HOLD_MARGIN) BACKEND_CORES=$(BACKEND_CORES))
 
 $(RECOVERED_GDS): $(STAMPS)/recover.sum
 	rm -rf $(RECOVER_DIR) $(RECOVERED_RESULTS) $(RECOVERED_DIR)
 	mkdir -p $(RECOVER_DIR) $(RECOVERED_RESULTS)
-	signoff run signoff/$(TOP).toml --only parasitics --out $(RECOVER_DIR)/closed
-	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(FINAL_ODB) SPEF_DIR=$(RECOVER_DIR)/closed/parasitics SDC_DIR=constraints \
+	signoff run signoff/$(LEVEL).toml --only parasitics --out $(RECOVER_DIR)/closed
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(FINAL_ODB) SPEF_DIR=$(RECOVER_DIR)/closed/parasitics SDC_DIR=constraints SDC_PREFIX=$(LEVEL) \
 	  SETUP_SLACK_MARGIN=$(RECOVERY_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(RECOVERY_HOLD_MARGIN) \
 	  RECORD_FILE=$(RECOVERY_RECORD) OUTPUT_ODB=$(RECOVERED_RESULTS)/6_1_fill.odb \
 	  $(PNR_SCRIPT) eco/recover_leakage.tcl > $(RECOVER_DIR)/recover.log 2>&1 \
@@ -274,25 +323,40 @@ $(RECOVERED_GDS): $(STAMPS)/recover.sum
 recover: $(RECOVERED_GDS)
 
 # Sign-off
-# The closed layout first, then the recovered one with its hand-off views,
-# each followed by the project's own checks on its routed netlist.
+# Both grades, the 1.125 GHz one first, as the 1.25 GHz grade takes its
+# floorplan from it. In each, the closed layout first, then the recovered
+# one with its hand-off views, each followed by the project's own checks on
+# its routed netlist. A grade's placed layout is held to the released
+# floorplan again, and its abstract to the released one.
 SIGNOFF_ARGS ?=
 
-signoff: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS)
+.PHONY: signoff-level
+
+signoff:
+	$(MAKE) signoff-level GRADE=
+	$(MAKE) signoff-level GRADE=fast
+
+signoff-level: $(FINAL_GDS)
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS)
+ifneq ($(GRADE),)
+	$(MAKE) check-floorplan check-floorplan-fails
+endif
 	$(MAKE) checks CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_DEF=$(RESULTS)/6_final.def \
-	  CHECK_SPEF=$(RESULTS)/6_final.spef CHECKS_DIR=build/checks/closed
+	  CHECK_SPEF=$(RESULTS)/6_final.spef CHECKS_DIR=$(BUILD)/checks/closed
 	$(MAKE) handoff
-	signoff run signoff/$(TOP)_recovered.toml $(SIGNOFF_ARGS)
+ifneq ($(GRADE),)
+	$(MAKE) check-abstract check-abstract-fails
+endif
+	signoff run signoff/$(LEVEL)_recovered.toml $(SIGNOFF_ARGS)
 	$(MAKE) checks CHECK_NETLIST=$(RECOVERED_RESULTS)/6_final.v CHECK_DEF=$(RECOVERED_RESULTS)/6_final.def \
-	  CHECK_SPEF=$(RECOVERED_RESULTS)/6_final.spef CHECKS_DIR=build/checks/recovered
+	  CHECK_SPEF=$(RECOVERED_RESULTS)/6_final.spef CHECKS_DIR=$(BUILD)/checks/recovered
 
 # Timing and electrical checks only, between layouts
 signoff-timing: $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml --only slack,electrical --out build/signoff_timing
+	signoff run signoff/$(LEVEL).toml --only slack,electrical --out $(BUILD)/signoff_timing
 
 # Picture of the routed layout
-ROUTED_PICTURE := doc/halfbeak_routed.png
+ROUTED_PICTURE := doc/$(LEVEL)_routed.png
 
 $(ROUTED_PICTURE): $(FINAL_GDS) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -306,15 +370,15 @@ picture-routed: $(ROUTED_PICTURE)
 # corner, so the SS and FF parasitics are the same extraction. The
 # abstract, the constraints of each mode and each corner's timing model are
 # written from the database, one session each.
-HANDOFF_DIR   := build/handoff
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v)
-HANDOFF_SPEF  := $(HANDOFF_DIR)/$(TOP)_ss.spef $(HANDOFF_DIR)/$(TOP)_ff.spef
-HANDOFF_SDC   := $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
-HANDOFF_LEF   := $(HANDOFF_DIR)/$(TOP).lef
-HANDOFF_LIBS  := $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib
-HANDOFF_LEAKAGE := $(HANDOFF_DIR)/$(TOP)_leakage.txt
+HANDOFF_DIR   := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(LEVEL),.gds .v)
+HANDOFF_SPEF  := $(HANDOFF_DIR)/$(LEVEL)_ss.spef $(HANDOFF_DIR)/$(LEVEL)_ff.spef
+HANDOFF_SDC   := $(HANDOFF_DIR)/$(LEVEL)_func.sdc $(HANDOFF_DIR)/$(LEVEL)_shift.sdc
+HANDOFF_LEF   := $(HANDOFF_DIR)/$(LEVEL).lef
+HANDOFF_LIBS  := $(HANDOFF_DIR)/$(LEVEL)_ss.lib $(HANDOFF_DIR)/$(LEVEL)_ff.lib
+HANDOFF_LEAKAGE := $(HANDOFF_DIR)/$(LEVEL)_leakage.txt
 HANDOFF_LOGS  := $(HANDOFF_DIR)/logs
-VIEW_NOTE     := Generated by make handoff (flow/handoff.tcl) from the recovered layout of halfbeak; do not edit
+VIEW_NOTE     := Generated by make handoff (flow/handoff.tcl) from the recovered layout of $(LEVEL); do not edit
 
 # Kit libraries of each corner, for every Vt the design uses
 KIT_LIB_NAMES = AO_@_nldm_211120.lib.gz INVBUF_@_nldm_220122.lib.gz OA_@_nldm_211120.lib.gz \
@@ -329,7 +393,7 @@ $(STAMPS)/handoff.sum: FORCE | $(RECOVERED_GDS)
 	$(call stamp,$(RECOVERED_ODB) $(addprefix $(RECOVERED_RESULTS)/6_final,.gds .v .spef .def) $(SDC_FILES) \
 	  flow/handoff.tcl scripts/leakage_report.tcl scripts/kit_views.tcl tools/tools.mk,SDC=$(SDC))
 
-$(HANDOFF_FILES): $(HANDOFF_DIR)/$(TOP)%: $(STAMPS)/handoff.sum
+$(HANDOFF_FILES): $(HANDOFF_DIR)/$(LEVEL)%: $(STAMPS)/handoff.sum
 	mkdir -p $(@D)
 	cp $(RECOVERED_RESULTS)/6_final$* $@
 	test -s $@
@@ -342,10 +406,10 @@ $(HANDOFF_SPEF): $(STAMPS)/handoff.sum
 # The constraints are written at the slow corner, which names its library
 # in every driving cell, and a session at the fast corner alone cannot read
 # that. The hand-off copy finds the cell by name in either corner.
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(STAMPS)/handoff.sum
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(STAMPS)/handoff.sum
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW=sdc LIB_FILES="$(HANDOFF_LIB_FILES_ss)" ODB_FILE=$(RECOVERED_ODB) SPEF_FILE=$(RECOVERED_RESULTS)/6_final.spef \
-	  SDC_FILE=$(abspath constraints/$(TOP)_$*.sdc) VIEW_FILE=$@ $(PNR_SCRIPT) flow/handoff.tcl \
+	  SDC_FILE=$(abspath constraints/$(LEVEL)_$*.sdc) VIEW_FILE=$@ $(PNR_SCRIPT) flow/handoff.tcl \
 	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
 	sed -i 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $@
 	test -s $@
@@ -361,18 +425,18 @@ $(HANDOFF_LEF): $(STAMPS)/handoff.sum
 # The timing models take the functional constraints without their input
 # drivers. The driver on the clock port would otherwise add its delay to
 # every arc, and the top would see more hold margin in the block than it has.
-HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/model/$(TOP)_model.sdc
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/model/$(LEVEL)_model.sdc
 
-$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/$(TOP)_func.sdc
+$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/$(LEVEL)_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 	test -s $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_MODEL_SDC) $(STAMPS)/handoff.sum
+$(HANDOFF_LIBS): $(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_MODEL_SDC) $(STAMPS)/handoff.sum
 	mkdir -p $(HANDOFF_LOGS)
 	VIEW=model LIB_FILES="$(HANDOFF_LIB_FILES_$*)" ODB_FILE=$(RECOVERED_ODB) SDC_FILE=$(HANDOFF_MODEL_SDC) \
-	  SPEF_FILE=$(RECOVERED_RESULTS)/6_final.spef LIBRARY_NAME=$(TOP)_$* VIEW_FILE=$@ \
+	  SPEF_FILE=$(RECOVERED_RESULTS)/6_final.spef LIBRARY_NAME=$(LEVEL)_$* VIEW_FILE=$@ \
 	  $(PNR_SCRIPT) flow/handoff.tcl > $(HANDOFF_LOGS)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/model_$*.log; exit 1; }
 	test -s $@
 	sed -i -e '1i /* $(VIEW_NOTE) */' -e '/generated-by: /d' $@
@@ -397,16 +461,36 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LEF) $(HANDOF
 # built. This copies them there after a change.
 .PHONY: views
 
+VIEWS_DIR := views$(if $(GRADE),/$(GRADE))
+
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
-	mkdir -p views
-	cp $(HANDOFF_LEF) views/$(TOP).lef
-	cp $(HANDOFF_LIBS) views/
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(VIEWS_DIR)/
+
+# A speed grade's abstract must have the released outline and pins.
+RELEASED_LEF := views/$(TOP).lef
+ABSTRACT_BAD := $(HANDOFF_DIR)/abstract_fails
+
+.PHONY: check-abstract check-abstract-fails
+
+check-abstract: $(HANDOFF_LEF)
+	python3 scripts/compare_abstracts.py $(RELEASED_LEF) $(HANDOFF_LEF)
+
+# It must fail on a released abstract with one pin shape moved.
+check-abstract-fails: $(HANDOFF_LEF)
+	mkdir -p $(ABSTRACT_BAD)
+	awk '/^ *PIN pix_tlast$$/ { pin = 1 } pin && /RECT/ && !done { $$3 = $$3 + 0.288; $$5 = $$5 + 0.288; done = 1 } \
+	  { print }' $(RELEASED_LEF) > $(ABSTRACT_BAD)/released.lef
+	! cmp -s $(RELEASED_LEF) $(ABSTRACT_BAD)/released.lef
+	status=0; python3 scripts/compare_abstracts.py $(ABSTRACT_BAD)/released.lef $(HANDOFF_LEF) \
+	  > $(ABSTRACT_BAD)/check.log || status=$$?; grep FAIL $(ABSTRACT_BAD)/check.log; test $$status -eq 1
+	grep -qx 'FAIL pin pix_tlast: .*' $(ABSTRACT_BAD)/check.log
 
 # Project checks on netlists and layouts
 # Each takes the routed design once the final stage has written it, and the
 # placed one before; CHECK_NETLIST, CHECK_DEF and CHECK_SPEF name another.
 # Without parasitics the clock report estimates them from placement.
-CHECKS_DIR     := build/checks
+CHECKS_DIR     := $(BUILD)/checks
 PLACED_NETLIST := $(CHECKS_DIR)/placed.v
 CHECK_NETLIST  ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(PLACED_NETLIST))
 CHECK_DEF      ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(PLACED_DEF))
@@ -414,10 +498,10 @@ CHECK_SPEF     ?= $(if $(filter $(RESULTS)/6_final.def,$(CHECK_DEF)),$(wildcard 
 CHECK_OPENROAD  = PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: checks scan-flush scan-flush-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report \
-  worst-paths worst-paths-fails register-report register-report-fails
+  worst-paths worst-paths-fails register-report register-report-fails hold-buffers hold-buffers-fails
 
 checks: scan-flush scan-flush-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report \
-  register-report register-report-fails
+  register-report register-report-fails hold-buffers hold-buffers-fails
 
 $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_netlist.tcl scripts/kit_views.tcl
 	mkdir -p $(@D)
@@ -511,10 +595,24 @@ register-report-fails: $(CHECK_DEF) $(SCAN_CHAINS)
 	grep -qxF 'REGISTER REPORT FAIL: ungated flop u_csr.u_req_sync.u_meta$$_DFF_P_ has no listed reason' \
 	  $(REGISTER_REPORT_BAD:.txt=.log)
 
+# Hold buffers by cause, scan shift or functional, with their cells and area
+HOLD_BUFFERS = python3 scripts/hold_buffers.py --lef $(PLATFORM_DIR)/lef
+
+hold-buffers: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_DIR)
+	$(HOLD_BUFFERS) $(CHECK_NETLIST) | tee $(CHECKS_DIR)/hold_buffers_$(basename $(notdir $(CHECK_NETLIST))).txt
+
+# The count must fail on a netlist without hold buffers, the synthesized one.
+hold-buffers-fails: $(SYNTH_NETLIST)
+	mkdir -p $(CHECKS_DIR)
+	status=0; $(HOLD_BUFFERS) $(SYNTH_NETLIST) > $(CHECKS_DIR)/hold_buffers_fails.log || status=$$?; \
+	  cat $(CHECKS_DIR)/hold_buffers_fails.log; test $$status -eq 1
+	grep -q '^HOLD BUFFERS FAIL: no instance named hold' $(CHECKS_DIR)/hold_buffers_fails.log
+
 # Worst sign-off endpoints of each mode beside their slack on the placed
 # design. The sign-off reports are read as they are, so there is no
 # prerequisite on the flow, and a missing report or DEF fails the run.
-SIGNOFF_TIMING := build/signoff/$(TOP)/timing
+SIGNOFF_TIMING := build/signoff/$(LEVEL)/timing
 WORST_PATHS     = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/worst_paths.py --def $(PLACED_DEF)
 
 worst-paths:

@@ -38,7 +38,7 @@ foreach mode $modes {
   foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] -spef $corner
   }
-  read_sdc [file join $::env(SDC_DIR) halfbeak_$mode.sdc]
+  read_sdc [file join $::env(SDC_DIR) $::env(SDC_PREFIX)_$mode.sdc]
   set_propagated_clock [all_clocks]
 }
 set_operating_conditions -analysis_type on_chip_variation

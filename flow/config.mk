@@ -72,6 +72,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_checks.tcl
 export SCAN_CHAINS            = 16
 export SCAN_CHAIN_MAX_FLOPS   = 500
+export SCAN_ORDER             = location
 
 # Clock tree
 # The tree is built of LVT buffers. Timing is repaired in the post-tree

@@ -45,7 +45,7 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}}
+    design = {"rows": [], "components": {}, "pins": {}, "pin_text": {}, "blockages": [], "special": [], "nets": {}}
     with open(path) as handle:
         lines = handle.read().split("\n")
     section = None
@@ -90,6 +90,7 @@ def parse_section(design, section, body):
             place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \)", statement)
             design["pins"][name] = (layer.group(1) if layer else None,
                                     (int(place.group(1)), int(place.group(2))) if place else None)
+            design["pin_text"][name] = statement
         elif section == "BLOCKAGES":
             numbers = [int(value) for value in re.findall(r"-?\d+", statement)]
             kind = re.match(r"- (LAYER (\S+)|PLACEMENT)", statement)
@@ -210,6 +211,7 @@ def main():
     parser.add_argument("--lef", required=True, help="folder of the platform's LEF files")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--reference", help="released layout that a speed grade must match as a drop-in")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -236,9 +238,14 @@ def main():
         box = box_of(component, sizes, dbu)
         cell_area += (box[2] - box[0]) * (box[3] - box[1])
     utilization = cell_area / core_area
-    checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"utilization {100 * utilization:.1f}% of the core",
-                  f"target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}")
+    if args.reference:
+        # A drop-in takes the released outline, so its utilization is a figure.
+        print(f"FIGURE utilization_pct {100 * utilization:.1f}")
+        check_dropin(checks, design, read_def(args.reference))
+    else:
+        checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      f"utilization {100 * utilization:.1f}% of the core",
+                      f"target {100 * UTILIZATION:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}")
     ratio = die_width / die_height
     checks.expect(abs(ratio - WIDTH_PER_HEIGHT) <= 0.005 * WIDTH_PER_HEIGHT,
                   f"die {die_width / dbu:.3f} x {die_height / dbu:.3f} um, width {ratio:.4f} x height")
@@ -386,6 +393,34 @@ def main():
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
+
+
+def check_dropin(checks, design, reference):
+    """Outline, rows, keep-out, pins, macro sites and M8/M9 straps equal the released layout's."""
+    checks.expect(design["die"] == reference["die"] and design["dbu"] == reference["dbu"],
+                  "die equals the released layout's", f"{design['die']} against {reference['die']}")
+    checks.expect(sorted(design["rows"]) == sorted(reference["rows"]),
+                  f"{len(design['rows'])} rows equal the released layout's", f"{len(reference['rows'])} there")
+    checks.expect(sorted(design["blockages"]) == sorted(reference["blockages"]),
+                  "keep-out blockages equal the released layout's",
+                  f"{sorted(design['blockages'])} against {sorted(reference['blockages'])}")
+    for name, text in sorted(reference["pin_text"].items()):
+        checks.expect(design["pin_text"].get(name) == text, f"pin {name} has its released shape and place",
+                      design["pin_text"].get(name, "missing"))
+    extra = sorted(set(design["pin_text"]) - set(reference["pin_text"]))
+    checks.expect(not extra, "no pin beyond the released ones", ", ".join(extra))
+    blocks = {name: component for name, component in reference["components"].items()
+              if not PHYSICAL_ONLY.match(component[0]) and name in design["components"]
+              and component[1] == "FIXED" and component[0].startswith("fakeram")}
+    for name, component in sorted(blocks.items()):
+        checks.expect(design["components"][name] == component, f"macro {name} on its released site",
+                      f"{design['components'][name]} against {component}")
+    released_macros = sum(1 for component in reference["components"].values() if component[0].startswith("fakeram"))
+    checks.expect(len(blocks) == released_macros, f"{len(blocks)} of {released_macros} released macros here")
+    straps = sorted(shape for shape in design["special"] if shape[0] in ("M8", "M9"))
+    released = sorted(shape for shape in reference["special"] if shape[0] in ("M8", "M9"))
+    checks.expect(straps == released and straps, f"{len(straps)} M8/M9 strap shapes equal the released layout's",
+                  f"{len(released)} there")
 
 
 def tracers(design):
