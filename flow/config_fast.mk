@@ -21,3 +21,8 @@ export POST_PDN_TCL       = $(FLOW_SCRIPTS)/dropin_checks.tcl
 # Scan chains keep the flops of one clock gate together, so that few scan
 # hops cross between gated branches of the tree and need hold buffers.
 export SCAN_ORDER = clock_gate
+
+# Clock tree
+# The scan enable tree is repaired for slew with scan_en free, 20% under
+# the limit.
+export SCAN_ENABLE_SLEW_MARGIN = 20

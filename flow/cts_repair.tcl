@@ -96,6 +96,46 @@ report_clock_skew
 
 # Repair and legalization
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Scan enable tree
+# The functional constraints hold scan_en at 0, and a net held constant has
+# no transitions for the layout tool's timer. Timing repair therefore
+# shrinks the buffers of the scan_en tree freely, and no repair sees the
+# slew that sign-off reads there in both modes (run r08). With
+# SCAN_ENABLE_SLEW_MARGIN set, the tree is repaired with the case analysis
+# lifted, keeping that margin (in percent) for the routed wires, and its
+# cells are then kept from later repairs. The timer keeps the slews of the
+# last estimate, so the parasitics are estimated again each time the case
+# analysis changes.
+if {[info exists ::env(SCAN_ENABLE_SLEW_MARGIN)]} {
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN) -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -placement
+
+  set tree {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend tree $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach inst $tree {
+    $inst setDoNotTouch 1
+  }
+  puts "Scan enable tree: [llength $tree] buffers and inverters kept"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -93,53 +93,37 @@ proc centre {inst} {
 }
 
 # Order by clock gate
-# With SCAN_ORDER = clock_gate, the flops behind one clock gate stay
-# together: such hops share most of their clock path, while a hop between
-# two gated branches sees their skew and needed a hold buffer nine times
-# in ten (run r08). Groups are taken west to east by their centre, and each
-# is walked from the flop nearest the last one, always to the nearest next.
-proc nearest_walk {members from} {
-  set order {}
-  while {[llength $members] > 0} {
-    lassign $from x y
-    set best 0
-    set best_distance ""
-    set index 0
-    foreach member $members {
-      set distance [expr {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
-    set member [lindex $members $best]
-    set members [lreplace $members $best $best]
-    lappend order $member
-    set from [lrange $member 1 2]
-  }
-  return $order
-}
-
-proc gate_order {flops} {
+# With SCAN_ORDER = clock_gate, the flops behind one clock gate follow each
+# other. Such a hop shares most of its clock path, while a hop between two
+# gated branches sees their skew: in the released layout nine in ten of
+# those needed a hold buffer, against one in six within a gate (run r09).
+# Each chain keeps its stripe and its two ends; inside it, the flops of one
+# gate on one leg of the stripe run together, groups in the order of their
+# mean place along the chain.
+proc gate_order {chain} {
+  set half [expr {[llength $chain] / 2}]
   set groups {}
-  foreach inst $flops {
-    dict lappend groups [[$inst findITerm CLK] getNet] [list $inst {*}[centre $inst]]
+  set index 0
+  foreach inst $chain {
+    set key [list [[[$inst findITerm CLK] getNet] getName] [expr {$index >= $half}]]
+    dict lappend groups $key $index
+    incr index
   }
-  set by_centre {}
-  dict for {net members} $groups {
-    set x 0
-    foreach member $members {
-      set x [expr {$x + [lindex $member 1]}]
+  set ranked {}
+  dict for {key indices} $groups {
+    set rank [expr {double([tcl::mathop::+ {*}$indices]) / [llength $indices]}]
+    if {0 in $indices} {
+      set rank -1
+    } elseif {[llength $chain] - 1 in $indices} {
+      set rank [llength $chain]
     }
-    lappend by_centre [list [expr {$x / [llength $members]}] [$net getName] $members]
+    lappend ranked [list $rank $key $indices]
   }
   set order {}
-  set from {0 0}
-  foreach group [lsort -integer -index 0 [lsort -index 1 $by_centre]] {
-    set walk [nearest_walk [lindex $group 2] $from]
-    lappend order {*}$walk
-    set from [lrange [lindex $walk end] 1 2]
+  foreach group [lsort -real -index 0 [lsort -index 1 $ranked]] {
+    foreach index [lindex $group 2] {
+      lappend order [lindex $chain $index]
+    }
   }
   return $order
 }
@@ -152,9 +136,6 @@ if {$scan_order ni {location clock_gate}} {
 set chains {}
 foreach domain $domains {
   set by_x [lsort -integer -index 1 [lmap inst $flops($domain) {list $inst {*}[centre $inst]}]]
-  if {$scan_order eq "clock_gate"} {
-    set by_x [gate_order $flops($domain)]
-  }
   set count [llength $by_x]
   set stripes $chains_of($domain)
   for {set stripe 0} {$stripe < $stripes} {incr stripe} {
@@ -164,12 +145,7 @@ foreach domain $domains {
     set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
     set order [lmap member [concat $up $down] {lindex $member 0}]
     if {$scan_order eq "clock_gate"} {
-      # The chain starts at whichever end lies nearer the scan ports on
-      # the south edge, which keeps the port's long wire off the far end.
-      if {[lindex $members 0 2] > [lindex $members end 2]} {
-        set members [lreverse $members]
-      }
-      set order [lmap member $members {lindex $member 0}]
+      set order [gate_order $order]
     }
 
     # A chain must not end on a synchronizer's first stage, whose output
