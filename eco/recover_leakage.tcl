@@ -118,8 +118,15 @@ proc on_clock_network {inst} {
   return 0
 }
 
+# Cells that the flow keeps from repair (the scan enable tree of the
+# 1.25 GHz grade, whose slew the functional timing does not see) stay too.
+proc held_by_flow {inst} {
+  return [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]
+}
+
 set candidates {}
 set clock_cells 0
+set held_cells 0
 foreach inst [get_cells *] {
   set master_name [get_property $inst ref_name]
   set flavour [lindex [flavour_of $master_name] 1]
@@ -130,9 +137,14 @@ foreach inst [get_cells *] {
     incr clock_cells
     continue
   }
+  if {[held_by_flow $inst]} {
+    incr held_cells
+    continue
+  }
   lappend candidates $inst
 }
-puts "Candidates: [llength $candidates] low-Vt logic cells; $clock_cells on the clock network stay"
+puts "Candidates: [llength $candidates] low-Vt logic cells; $clock_cells on the clock network\
+  and $held_cells held by the flow stay"
 
 # Leakage at TT of each swap
 # Taken once for each cell type, on its first instance.
@@ -307,7 +319,7 @@ foreach inst [get_cells *] {
     continue
   }
   set name [get_full_name $inst]
-  set kind [expr {[on_clock_network $inst] ? "clock" : "kept"}]
+  set kind [expr {[on_clock_network $inst] ? "clock" : [held_by_flow $inst] ? "held" : "kept"}]
   set refusal "\t"
   if {[info exists refused($name)]} {
     set refusal $refused($name)
