@@ -23,3 +23,10 @@ built = "build/fast/handoff/halfbeak_fast.lef"
 [[rebuilt]]
 committed = "views/fast/halfbeak_fast_*.lib"
 built = "build/fast/handoff/halfbeak_fast_*.lib"
+
+# Recovery targets
+# Leakage at TT, macros included, below the grade's closed layout's
+# 1.3037 mW (run r09).
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.3000
