@@ -124,7 +124,7 @@ place: $(PLACED_DEF)
 
 # Floorplan and scan targets, held to the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(PLATFORM_DIR)/lef \
-  --chains $(SCAN_CHAINS) --settings $(FLOW_CONFIG) $(if $(GRADE),--reference $(DROPIN_REFERENCE))
+  --chains $(SCAN_CHAINS) --settings $(FLOW_SETTINGS) $(if $(GRADE),--reference $(DROPIN_REFERENCE))
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN)
@@ -613,7 +613,7 @@ hold-buffers-fails: $(SYNTH_NETLIST)
 # design. The sign-off reports are read as they are, so there is no
 # prerequisite on the flow, and a missing report or DEF fails the run.
 SIGNOFF_TIMING := build/signoff/$(LEVEL)/timing
-WORST_PATHS     = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/worst_paths.py --def $(PLACED_DEF)
+WORST_PATHS     = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/worst_paths.py --def $(PLACED_DEF) --level $(LEVEL)
 
 worst-paths:
 	$(WORST_PATHS) --signoff $(SIGNOFF_TIMING) --out $(CHECKS_DIR)

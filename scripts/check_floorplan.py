@@ -210,13 +210,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True, help="folder of the platform's LEF files")
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the flow's settings files, a later one overriding an earlier")
     parser.add_argument("--reference", help="released layout that a speed grade must match as a drop-in")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
     sizes, lef_pins, blocks = read_lef_sizes(args.lef)
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     chains = read_chains(args.chains)
     dbu = design["dbu"]
     die = design["die"]

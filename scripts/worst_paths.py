@@ -181,6 +181,7 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off timing folder (MODE/CORNER/sta.tsv)")
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="placed DEF")
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
+    parser.add_argument("--level", required=True, help="sign-off level, whose constraints are LEVEL_MODE.sdc")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--count", type=int, default=10)
     parser.add_argument("--out", type=Path, required=True, help="folder for the tables and the runs")
@@ -205,7 +206,7 @@ def main():
         records = ["\t".join(["mode", "check", "corner", "endpoint", "group", "startpoint", "routed_ps",
                               "placed_ps", "difference_ps"])]
         for mode in arguments.modes:
-            sdc_file = (arguments.constraints / f"halfbeak_{mode}.sdc").resolve()
+            sdc_file = (arguments.constraints / f"{arguments.level}_{mode}.sdc").resolve()
             if not sdc_file.is_file():
                 raise ReportError(f"{sdc_file}: no constraints for mode {mode}")
             sections.append(f"{mode.capitalize()} mode\n{'=' * (len(mode) + 5)}\n")
