@@ -20,6 +20,48 @@ halfbeak,setup_slack_ns,0.105377
 halfbeak,synth_cells,25544
 halfbeak,timed_endpoints,27895
 halfbeak,wire_length_um,197084
+halfbeak_fast,bench_cycles,37283
+halfbeak_fast,bench_idle_end_ns,107158
+halfbeak_fast,bench_idle_start_ns,105380
+halfbeak_fast,bench_records,2312
+halfbeak_fast,bench_tile_overhead_cycles,24
+halfbeak_fast,bench_tiles,72
+halfbeak_fast,bench_workload_end_ns,105255
+halfbeak_fast,bench_workload_start_ns,72112
+halfbeak_fast,cell_area_um2,5054.65
+halfbeak_fast,core_area_um2,22027.2
+halfbeak_fast,die_area_um2,22353.6
+halfbeak_fast,excepted_endpoints,1012
+halfbeak_fast,exceptions,19
+halfbeak_fast,hold_slack_ns,0.012982
+halfbeak_fast,max_delays_ns,15.8
+halfbeak_fast,period_ns,0.8
+halfbeak_fast,power_mw,72.9922
+halfbeak_fast,setup_slack_ns,0.034033
+halfbeak_fast,synth_cells,26237
+halfbeak_fast,timed_endpoints,27895
+halfbeak_fast,wire_length_um,203154
+halfbeak_fast_recovered,bench_cycles,37283
+halfbeak_fast_recovered,bench_idle_end_ns,107158
+halfbeak_fast_recovered,bench_idle_start_ns,105380
+halfbeak_fast_recovered,bench_records,2312
+halfbeak_fast_recovered,bench_tile_overhead_cycles,24
+halfbeak_fast_recovered,bench_tiles,72
+halfbeak_fast_recovered,bench_workload_end_ns,105255
+halfbeak_fast_recovered,bench_workload_start_ns,72112
+halfbeak_fast_recovered,cell_area_um2,5054.65
+halfbeak_fast_recovered,core_area_um2,22027.2
+halfbeak_fast_recovered,die_area_um2,22353.6
+halfbeak_fast_recovered,excepted_endpoints,1012
+halfbeak_fast_recovered,exceptions,19
+halfbeak_fast_recovered,hold_slack_ns,0.01236
+halfbeak_fast_recovered,max_delays_ns,15.8
+halfbeak_fast_recovered,period_ns,0.8
+halfbeak_fast_recovered,power_mw,72.915
+halfbeak_fast_recovered,setup_slack_ns,0.010134
+halfbeak_fast_recovered,synth_cells,26237
+halfbeak_fast_recovered,timed_endpoints,27895
+halfbeak_fast_recovered,wire_length_um,203154
 halfbeak_recovered,bench_cycles,37283
 halfbeak_recovered,bench_idle_end_ns,107158
 halfbeak_recovered,bench_idle_start_ns,105380
