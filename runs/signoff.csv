@@ -37,6 +37,7 @@ halfbeak_fast,hold_slack_ns,0.012982
 halfbeak_fast,max_delays_ns,15.8
 halfbeak_fast,period_ns,0.8
 halfbeak_fast,power_mw,72.9922
+halfbeak_fast,power_workload_ns,29826
 halfbeak_fast,setup_slack_ns,0.034033
 halfbeak_fast,synth_cells,26237
 halfbeak_fast,timed_endpoints,27895
@@ -58,6 +59,7 @@ halfbeak_fast_recovered,hold_slack_ns,0.01236
 halfbeak_fast_recovered,max_delays_ns,15.8
 halfbeak_fast_recovered,period_ns,0.8
 halfbeak_fast_recovered,power_mw,72.915
+halfbeak_fast_recovered,power_workload_ns,29826
 halfbeak_fast_recovered,setup_slack_ns,0.010134
 halfbeak_fast_recovered,synth_cells,26237
 halfbeak_fast_recovered,timed_endpoints,27895

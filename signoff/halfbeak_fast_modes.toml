@@ -18,3 +18,9 @@ to_ns = "workload_end_ns"
 # Each SRAM is charged 2 mW on top of what the workload's activity gives it,
 # so that the drop is taken with every macro at 2 mW or more.
 macro_mw.fakeram_256x64 = 2.0
+
+# The power run's window, at 800 ps, kept in the record beside the bench's
+# own figures, which come from its default 889 ps clock.
+[[goal]]
+figure = "power_workload_ns"
+value = "workload_ns"
