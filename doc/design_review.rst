@@ -5,13 +5,17 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases by
 hand and reported faults they could show. A second review of the corrected
-plan added three cases (rows 12 to 14). Every row below has a test or run in
-this repository; the column on the right names it, and the runs that cover
-it on the head of the repository. Bench runs are named by their plusargs
-(``test=NAME``); the sign-off command runs every one of them on the RTL and
-on the synthesized and final netlists, so each sign-off run covers them.
-Run r05 is the sign-off of the closed layout from a clean checkout, r06 the
-leakage recovery, and r07 the release run of both.
+plan added three cases (rows S1 to S3), and the plan's section on the
+1.25 GHz speed grade was reviewed the same way before the grade was built
+(rows 12 to 15). Every row below has a test or run in this repository; the
+column on the right names it, and the runs that cover it on the head of the
+repository. Bench runs are named by their plusargs (``test=NAME``); the
+sign-off command runs every one of them on the RTL and on the synthesized
+and final netlists, so each sign-off run covers them. Run r05 is the
+sign-off of the closed layout from a clean checkout, r06 the leakage
+recovery, and r07 the release run of both. Runs r09 and r10 are the
+closure and the recovery of the 1.25 GHz grade, and r11 the release run of
+both grades.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +114,7 @@ leakage recovery, and r07 the release run of both.
      - Utilization counts cell and macro area of the netlist entering
        placement, scan flops in, over the whole core.
      - ``make check-floorplan`` in CI on every landing
-   * - 12
+   * - S1
      - An empty tile B between tile A and a one-record tile C: C's results
        collide with B's beats, and under back-pressure C reserves the FIFO
        ahead of B.
@@ -120,7 +124,7 @@ leakage recovery, and r07 the release run of both.
        output stage only after B's last beat is formed.
      - bench ``test=order`` and ``test=stalls`` (A, empty B, C with E = 1,
        with and without back-pressure); r05, r07
-   * - 13
+   * - S2
      - An asynchronous reset edge just before a clock edge opens a closed
        macro clock gate as its latch closes, and can split one table write
        between its error bit and its write enable.
@@ -130,7 +134,7 @@ leakage recovery, and r07 the release run of both.
        asserted and released on the clock. ``presetn`` is treated the same.
      - bench ``test=reset_phase``, and ``test=reset_core`` (six resets of an
        idle engine within 2 ps of a clock edge, tables read back); r05, r07
-   * - 14
+   * - S3
      - Stopping is undefined for tiles already accepted or half received,
        and a half-received tile can keep the engine from ever being idle.
      - medium
@@ -139,3 +143,61 @@ leakage recovery, and r07 the release run of both.
        then reports idle.
      - bench ``test=order`` (``RUN`` cleared while a tile is half received);
        r05, r07
+
+Review of the 1.25 GHz grade
+============================
+
+The grade's section of the plan and its limits were reviewed against the
+budgets, with cases worked by hand from the records of runs r05 and r06.
+The plan and the limits were corrected for each finding before the grade
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 7 34 34
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A floorplan sized from the grade's netlist at 53% moves the outline
+       and every pin: 50 um2 more netlist gives 177.282 x 126.630 um, one
+       row less gives 176.526 x 126.090 um, which passes an area goal with
+       another outline.
+     - high
+     - Die, core, rows, keep-out, macro sites and pin shapes are read from
+       the released closed layout, and the grid is compared with it; the
+       grade's sign-off freezes ports, pins, outline and the M8/M9 layers
+       against the released DEF; the limits hold ``die_area_um2`` between
+       22,353 and 22,354.
+     - ``frozen`` and ``goals`` of ``halfbeak_fast`` (r09, r11); the grade's
+       ``make check-floorplan`` in CI and in ``make signoff``, which fails on
+       a released layout with one pin moved; ``make check-abstract`` against
+       ``views/halfbeak.lef`` (r10, r11)
+   * - 13
+     - Port budgets cut with the period (320 and 400 ps) ask the chip for
+       time that the sorter's boundary and the cross-die wire to the
+       comparator cannot give, on every engine.
+     - medium
+     - The grade keeps 355 ps on ``edge_`` and 445 ps on ``pix_``, from the
+       mean clock arrival.
+     - ``slack`` and ``sdc`` of ``halfbeak_fast`` in ``func`` at SS and FF
+       (r09, r11)
+   * - 14
+     - At the grade's current the block's drop and a chip grid built to the
+       share that 1.0 leaves add to more than 3%.
+     - medium
+     - The integration notes give each grade's drop, supply current and the
+       chip's share of the 3%; the block's limit stays 3% per rail.
+     - ``ir`` of ``halfbeak_fast`` (r09, r11); integration notes, Speed
+       grades
+   * - 15
+     - The grade's power and drop taken on the bench's 889 ps activity read
+       about 7% low.
+     - low
+     - The grade's workload runs at 800 ps (``+period_ns=0.800``), a window
+       of 29.8 us.
+     - ``power`` of ``halfbeak_fast`` with ``workload_ns`` in its record
+       (r09, r11)

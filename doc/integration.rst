@@ -8,7 +8,11 @@ tile as half-edge records on a 64-bit AXI4-Stream, four pixel lanes sum
 samples read from table SRAMs of their own, and 12-bit gray levels leave four
 to a beat on a second stream. Tables and settings load over APB. The chip carries 32
 engines, and each is one flat ASAP7 block of 176.904 x 126.360 um with ten
-256x64 SRAMs, closed at 1.125 GHz (889 ps at SS).
+256x64 SRAMs. The engine comes in two speed grades with one outline, one
+set of pins and one grid: ``halfbeak``, closed at 1.125 GHz (889 ps at SS),
+and ``halfbeak_fast``, closed at 1.25 GHz (800 ps). Either drops into the
+same place in the chip's floorplan. The sections below describe the
+1.125 GHz grade; Speed grades gives what differs for the other.
 
 Figures marked (r05) come from the whole sign-off of the closed layout. The
 views handed over are written from the same layout after leakage recovery,
@@ -324,6 +328,54 @@ Leakage        ``halfbeak_leakage.txt``  standard-cell leakage at TT by Vt class
 
 Each model is written in a session of its own, because with both corners
 loaded the fast model takes the slow corner's clock-to-output times.
+
+Speed grades
+============
+
+The 1.25 GHz grade is built from the same RTL with ``clk`` at 800 ps, and is
+signed off as ``halfbeak_fast`` (closed, run r09) and
+``halfbeak_fast_recovered`` (recovered, run r10). Its outline, pin shapes,
+keep-out and M8/M9 straps are taken from the released 1.125 GHz layout and
+checked equal to it, and its abstract has the same outline and pins as
+``views/halfbeak.lef``. Pins, supply, keep-out, port budgets and test mode
+above hold for both grades. What differs is below.
+
+==========================  ===========================  ===========================
+Figure                      1.125 GHz (r05, r06)         1.25 GHz (r09, r10)
+==========================  ===========================  ===========================
+``clk`` period              889 ps                       800 ps
+Bounds of one core period   889 ps                       800 ps
+Timing models               ``views/halfbeak_ss.lib``,   ``views/fast/halfbeak_fast_ss.lib``,
+                            ``views/halfbeak_ff.lib``    ``views/fast/halfbeak_fast_ff.lib``
+Abstract                    ``views/halfbeak.lef``       ``views/fast/halfbeak_fast.lef``,
+                                                         same outline and pins
+Setup / hold, closed        +105.4 / +16.8 ps            +34.0 / +13.0 ps
+Setup / hold, recovered     +10.3 / +16.6 ps             see r10
+``clk`` registers, mean     SS 284 ps, FF 160 ps         SS 264 ps, FF 148 ps
+Workload window (TT)        33.1 us                      29.8 us
+Power from the models       47.8 mW                      53.0 mW
+Charged to the drop check   67.8 mW                      73.0 mW
+Supply current (0.7 V)      68 mA, 97 mA charged         76 mA, 104 mA charged
+Drop ``VDD`` / ``VSS``      1.17% / 1.08%                1.45% / 1.22%
+Left for the chip           1.83% / 1.92%                1.55% / 1.78%
+Standard-cell leakage (TT)  5.476 uW recovered           5.394 uW recovered
+==========================  ===========================  ===========================
+
+The drop of each grade is its own, with the supply ideal on the M9 straps,
+and the levels above must stay within what that grade leaves of the 3%. A
+chip grid built to the 1.83% that the 1.125 GHz grade leaves on ``VDD``
+would give more than 3% in total with the 1.25 GHz grade, whose current is
+8% higher and whose drop peaks at a different point (``clkbuf_0__07264_``
+at (32.7, 40.2) um). The chip's grid should therefore be sized for the
+grade it carries, or for 1.55% on ``VDD`` and 1.78% on ``VSS`` if either
+may be fitted.
+
+The grade's scan chains have the same count, lengths and inversion as the
+table above, but a different order, since they keep the flops of each
+clock gate together; the pattern tool takes the order from the grade's own
+``scan_chains.tsv``. Its exceptions are those above with 800 ps in place of
+889 ps, and its timing models carry its own insertion delay. ``make
+handoff GRADE=fast`` writes its views into ``build/fast/handoff/``.
 
 Estimates
 =========

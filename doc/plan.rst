@@ -386,3 +386,127 @@ The RTL is frozen from commit 09ee6d7, whose whole sign-off run passed (run
 r04). Later changes to it go through an ECO. At 53% utilization the frozen
 netlist, with width 1.4 times height, gives a die of 176.904 x 126.360 um,
 ``die_area_um2`` = 22,353.6.
+
+Speed grade of 1.25 GHz
+=======================
+
+The same engine is also closed as a faster grade, ``halfbeak_fast``, with
+``clk`` at 800 ps at SS, for chips whose comparator runs at 1.25 GHz. The
+grade has the frozen RTL and function of release 1.0 and drops into the
+chip's floorplan in its place, so it keeps the outline, pins, keep-out and
+M8/M9 supply straps of the released layout. Everything else is rebuilt for
+the new period: synthesis, placement, clock tree, repair, routing and the
+leakage recovery. The grade builds in ``build/fast/`` with ``GRADE=fast``,
+from ``constraints/halfbeak_fast_*.sdc`` and ``flow/config_fast.mk``, and
+the 1.125 GHz build and its views are left as released.
+
+Budgets
+-------
+
+**Clock period.** Of 800 ps, 27 ps go to setup uncertainty and 5% of every
+delay to the derate, which leaves about 736 ps of logic and wire for a
+register-to-register stage, against 820 ps at 889 ps. The worst stage of
+the released layout, the output stage's ``o2_sum``, used about
+889 - 27 - 105 = 757 ps with derates (run r05), so it has about 16 ps to
+spare at 800 ps on that layout. The stages were cut for RVT logic, so the
+grade is closed by the layout alone: synthesis at 800 ps, then the same
+repair and Vt choice as for 1.0.
+
+**Ports.** The budgets stay in ps, as the chip's side of each port does not
+get faster with the clock: 355 ps each way on ``edge_``, 445 ps each way on
+``pix_``, 4.5 ns on APB. An ``edge_`` input then has 800 - 355 - 27 =
+418 ps to its register, and a ``pix_`` output 800 - 445 - 27 = 328 ps from
+the mean clock arrival to the pin, of which the output register's
+clock-to-output takes about 60 ps at SS. Cutting the budgets with the
+period (40% and 50% of 800 ps) would ask the chip for time that its
+cross-die wires do not have, and the engine does not need it.
+
+**Exceptions.** The bounds that are one core period (resets, the
+``pclk``/``clk`` crossings, idle scan ports in ``func``) follow the period:
+the grade's constraint files set ``core_period`` once, at 800, and the
+shared mode files take every bound from it. Scan shift stays at 5 ns with
+1.0 ns at the scan ports.
+
+Floorplan as a drop-in
+----------------------
+
+The grade's floorplan is not sized from its netlist. At 53% of the core, a
+grade netlist 50 um2 larger than 1.0's would give 177.282 x 126.630 um and
+move every pin. Instead ``flow/dropin_source.tcl`` reads the released
+closed layout by query and writes its die, core, rows, keep-out blockages,
+macro sites with orientation and halo, and pin shapes, and the grade's
+floorplan hook rebuilds exactly these. The grid is built by the same
+script on the same core, and the hook after it compares every row and
+every M8/M9 strap with the released layout's. The grade's netlist then
+fills 53.3% of the core at placement, as the placer counts it (``make
+check-floorplan``), against 53.0% for 1.0, since synthesis at 800 ps adds
+59 um2 (0.5%).
+
+Sign-off holds the drop-in with a ``[frozen]`` table on the released
+closed DEF that keeps ports, pins, outline and the M8 and M9 layers, whose
+wires are the supply straps. The project's floorplan check compares die,
+rows, keep-out, every pin statement, macro sites and the M8/M9 straps with
+the released layout (in CI, with its placed layout, which holds the same),
+and the abstract check compares the grade's LEF outline and pins with
+``views/halfbeak.lef``.
+
+Hold
+----
+
+Hold is repaired where it fails, on the scan hops. At the fast corner a
+scan flop's clock-to-output is about 40 ps, while the next flop's clock
+arrives up to 25 ps later when the two sit behind different clock gates,
+and 8 ps of uncertainty and 5 ps of hold time come on top. In the released
+layout, whose chains follow location alone, 87% of the 2,781 hops between
+two gated branches needed a hold buffer, against 16% of the 3,803 hops
+within one gate (run r08). Most of the released layout's 3,767 hold
+buffers therefore sit on scan hops:
+
+======================  ==================  ==================
+Hold buffers            1.125 GHz (r05)     1.25 GHz (r09)
+======================  ==================  ==================
+Scan shift              3,152               1,309
+Functional              463                 526
+Both                    152                 36
+All                     3,767 (12.0%)       1,871 (6.2%)
+Area                    298.0 um2 (5.8%)    145.1 um2 (2.9%)
+======================  ==================  ==================
+
+The percentages are of the placed cells and of their area. The grade
+orders each chain by clock gate: a chain keeps its stripe of the die and
+its two ends near the south edge, as for 1.0, and within it the flops of
+one gate on one leg of the stripe follow each other. Only 301 hops then
+cross between gates, and the hold buffers halve. The functional ones are
+mostly the 50 ps hold at the macros' inputs and short paths inside the
+lanes. A first order that walked each gate's flops across the whole die
+cut the hold buffers to 1,458, but left chain ends anywhere, and their
+port wires pulled flops out of place (run r08).
+
+The scan enable tree needs its own repair in the grade. The functional
+constraints hold ``scan_en`` at 0, so the layout tool's timer sees no
+transition on it, timing repair shrinks its buffers freely, and sign-off
+then found its slew over the limit in two layouts of the grade (run r08).
+The post-tree hook repairs the tree with the case analysis lifted and a
+20% margin, and keeps its cells from later repairs. The 1.125 GHz layout
+met the limit without it and is left as released.
+
+Power and drop
+--------------
+
+Power rises with the clock: 53 mW from the models and 73 mW charged to the
+drop check at 800 ps, against 47.8 and 67.8 mW at 889 ps. The grade's power
+and drop runs use the workload simulated at 800 ps (the bench's
+``+period_ns=0.800``), whose window is 29.8 us where 1.0's is 33.1 us. The
+limit stays 3% per rail, and the integration notes give each grade's drop
+and supply current, so that the chip's grid is built to the share that
+each grade leaves.
+
+Leakage recovery of the grade
+-----------------------------
+
+The grade is recovered by the same stage, with the same margins (10 ps of
+setup, 15 ps of hold at SS, TT and FF in both modes on the extracted
+layout), on its own closed layout, and signed off by
+``signoff/halfbeak_fast_recovered.toml``. The cells of the scan enable tree
+are held, like the clock tree's, since the functional timing cannot see
+their slew. The Vt mix bounds are those of 1.0.
