@@ -3,10 +3,13 @@ Runs
 ====
 
 One row for each run that decided something. Slacks are in ps, the worst
-setup at SS and the worst hold of every corner and mode, against 889 ps with
-27 ps setup uncertainty and 5% derates. Area is the netlist's cell and macro
-area in um2. A dash means the stage did not reach that figure. Slacks rest
-on the SRAMs' typical-only view and are estimates.
+setup at SS and the worst hold of every corner and mode, against the
+grade's period (889 ps, or 800 ps for the 1.25 GHz grade in runs r08 to
+r10) with 27 ps setup uncertainty and 5% derates. Overflow is the global
+router's count of edges short of tracks, and DRC the router's and the
+kit's deck's markers. Area is the netlist's cell and macro area in um2. A
+dash means the stage did not reach that figure. Slacks rest on the SRAMs'
+typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +79,40 @@ on the SRAMs' typical-only view and are estimates.
      - 0
      - 0
      - 12,168
+   * - r08
+     - 1.25 GHz grade, four layouts to GDS; sign-off FAIL on two (scan
+       enable slew)
+     - +25.3 to +53.7
+     - 0
+     - +7.3 to +16.2
+     - 0
+     - 0
+     - 12,036 to 12,243
+   * - r09
+     - 1.25 GHz grade, GDS, whole sign-off (PASS)
+     - +34.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 12,077 (5,055 cells, 7,022 macros)
+   * - r10
+     - 1.25 GHz grade, leakage recovery, whole sign-off (PASS)
+     - +10.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 12,077
+   * - r11
+     - release run of both grades, four layouts, from a clean checkout
+       (PASS)
+     - +105.4, +10.3, +34.0, +10.1
+     - 0
+     - +16.8, +16.6, +13.0, +12.4
+     - 0
+     - 0
+     - 12,168 and 12,077
 
 Records:
 
@@ -93,3 +130,12 @@ Records:
   after, and the cells that keep a low Vt
 - ``r07_release.rst``: the release run of release 1.0, both layouts under
   the release bars
+- ``r08_grade_trials.rst``: the first layouts of the 1.25 GHz grade, hold
+  buffers on scan hops and the order of the chains by clock gate, and the
+  slew of the scan enable tree
+- ``r09_grade_closure.rst``: closure of the 1.25 GHz grade, timing by stage
+  before routing, the worst endpoints after routing, hold buffers by cause,
+  power, drop and clocks
+- ``r10_grade_recovery.rst``: leakage recovery of the 1.25 GHz grade
+- ``r11_release.rst``: the release run of release 1.1, all four layouts
+  under the release bars
