@@ -29,7 +29,7 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 889 ps
+     - core clock, 889 ps (800 ps in the 1.25 GHz grade)
    * - ``rst_n``
      - in
      - async

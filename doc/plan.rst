@@ -8,7 +8,8 @@ checks against the optical image. The chip carries 32 engines; this
 repository holds one, hardened flat on ASAP7 at 1.125 GHz (889 ps at the SS
 corner, 0.63 V, 100 C), recovered in leakage to the product's Vt mix, and
 handed to chip integration as GDS, LEF, SS and FF Liberty, the final netlist
-and a leakage report.
+and a leakage report. The same engine is also closed as a 1.25 GHz grade
+on the same floorplan (Speed grade of 1.25 GHz, at the end).
 
 What is seen at the ports and registers is in the interface specification
 (``doc/interface.rst``). This document explains how the engine is built and
@@ -476,9 +477,10 @@ The percentages are of the placed cells and of their area. The grade
 orders each chain by clock gate: a chain keeps its stripe of the die and
 its two ends near the south edge, as for 1.0, and within it the flops of
 one gate on one leg of the stripe follow each other. Only 301 hops then
-cross between gates, and the hold buffers halve. The functional ones are
-mostly the 50 ps hold at the macros' inputs and short paths inside the
-lanes. A first order that walked each gate's flops across the whole die
+cross between gates, and the hold buffers halve. Of the grade's functional
+ones, 207 pad the record inputs, whose minimum input delay is 0 from
+the mean clock arrival, 252 pad short paths into registers, and 63 the 50 ps hold at the macros'
+inputs. A first order that walked each gate's flops across the whole die
 cut the hold buffers to 1,458, but left chain ends anywhere, and their
 port wires pulled flops out of place (run r08).
 
