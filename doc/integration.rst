@@ -350,7 +350,7 @@ Timing models               ``views/halfbeak_ss.lib``,   ``views/fast/halfbeak_f
 Abstract                    ``views/halfbeak.lef``       ``views/fast/halfbeak_fast.lef``,
                                                          same outline and pins
 Setup / hold, closed        +105.4 / +16.8 ps            +34.0 / +13.0 ps
-Setup / hold, recovered     +10.3 / +16.6 ps             see r10
+Setup / hold, recovered     +10.3 / +16.6 ps             +10.1 / +12.4 ps
 ``clk`` registers, mean     SS 284 ps, FF 160 ps         SS 264 ps, FF 148 ps
 Workload window (TT)        33.1 us                      29.8 us
 Power from the models       47.8 mW                      53.0 mW
