@@ -276,6 +276,11 @@ writes.
      - RW, idle only
      - 0
      - bits 12:0, signed gray levels
+   * - 0x018
+     - ``TILE_COUNT``
+     - RO, W idle only
+     - 0
+     - bits 31:0, tiles sent, wrapping (release 1.2)
    * - 0x020
      - ``TABLE_ADDR``
      - RW, idle only
@@ -306,6 +311,14 @@ writes.
 partly received, waiting, rendering or in the output FIFO, and ``pix_tvalid``
 is low. Writing 1 to ``STATUS.OVERLONG`` clears it and ``OVERLONG_COUNT``.
 
+``TILE_COUNT`` counts the tiles whose last beat has been accepted
+(``pix_tvalid``, ``pix_tready`` and ``pix_tlast`` high in one ``clk`` cycle),
+empty tiles included, and wraps from 0xFFFFFFFF to 0. It is read at any time.
+A write sets it to ``PWDATA`` and is taken only while ``STATUS.IDLE`` is 1, so
+software clears the count by writing 0 to a stopped engine. The register is
+new in release 1.2. Release 1.1 has no register at 0x018 and answers an
+access there with ``apb_pslverr``.
+
 The macros have no write mask, so a table word is written in two steps. A
 write to ``TABLE_WDATA_LO`` stages the low half. A write to ``TABLE_WDATA_HI``
 then writes ``{PWDATA, TABLE_WDATA_LO}`` to word ``WORD`` of the macro
@@ -320,8 +333,9 @@ writes.
 An access gets ``apb_pslverr`` with no effect and read data 0 when:
 
 - its offset is not in the table above;
-- it is to an idle-only register while ``STATUS.IDLE`` is 0 (it then neither
-  stages, nor writes, nor increments the address);
+- it is to an idle-only register, or it writes ``TILE_COUNT``, while
+  ``STATUS.IDLE`` is 0 (it then neither stages, nor writes, nor increments the
+  address);
 - it reads ``TABLE_RDATA_LO`` with ``LANE`` at or above the number of lanes;
 - the core is in reset (``rst_n`` low, or its synchronizer not yet released).
 
@@ -358,6 +372,13 @@ Where requests meet
      - ``apb_pslverr``, no effect, read data 0
    * - ``CTRL``, ``STATUS``, ``OVERLONG_COUNT``, ``CONFIG`` while rendering
      - carried out normally
+   * - ``TILE_COUNT`` read while tiles are sent
+     - returns the count in the ``clk`` cycle in which the access executes,
+       which is 2 cycles after the last beat that it includes. It is at least
+       the number of last beats accepted before the access phase began and at
+       most the number accepted before ``apb_pready`` rose
+   * - ``TILE_COUNT`` written while ``STATUS.IDLE`` is 0
+     - ``apb_pslverr``, no effect; the count goes on
    * - ``RUN`` cleared while a tile is half received
      - the tile is received to its ``edge_tlast``, rendered and sent; then
        ``IDLE``
@@ -400,8 +421,8 @@ two cycles inside.
      - ``edge_tready`` and ``pix_tvalid`` go low at once and stay low until
        the core is released. Edge buffers are emptied, a tile in flight is
        dropped, the output FIFO is flushed. ``CTRL``, ``GAIN``, ``OFFSET``,
-       ``TABLE_ADDR``, the staging and holding registers, ``OVERLONG`` and
-       ``OVERLONG_COUNT`` return to their reset values; the tables keep
+       ``TABLE_ADDR``, the staging and holding registers, ``OVERLONG``,
+       ``OVERLONG_COUNT`` and ``TILE_COUNT`` return to their reset values; the tables keep
        their contents. APB accesses that meet the core in reset end with
        ``apb_pslverr`` and no effect; none hangs, and no write that was done
        is reported as failed. After release ``RUN`` is 0, so the engine takes
