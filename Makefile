@@ -45,6 +45,7 @@ PICTURE       := doc/$(LEVEL)_placed.png
 EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS)
 
 include tools/tools.mk
+include tools/eco.mk
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-fails check-dropin-fails equivalence early picture ci-flow clean-flow FORCE \
   ci model-test bench bench-lanes3 cases
@@ -215,6 +216,20 @@ bench-lanes3:
 # released floorplan read from the placed layout of the latter.
 ci: model-test bench ci-flow
 	$(MAKE) ci-flow GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
+	$(MAKE) -j3 --output-sync=target ci-eco-bench ci-eco ci-eco-fast
+
+# The tile counter's RTL and testbench, and its patch on the placed
+# netlist of each grade, proved equal to the new RTL's synthesis
+.PHONY: ci-eco-bench ci-eco ci-eco-fast
+
+ci-eco-bench: eco-src
+	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
+
+ci-eco:
+	$(MAKE) eco-ci
+
+ci-eco-fast:
+	$(MAKE) eco-ci GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
 
 # Back end
 # Clock tree, routing and the final database run on more threads than the
@@ -322,17 +337,18 @@ $(RECOVERED_GDS): $(STAMPS)/recover.sum
 
 recover: $(RECOVERED_GDS)
 
-# Sign-off
+# Sign-off of release 1.1
 # Both grades, the 1.125 GHz one first, as the 1.25 GHz grade takes its
 # floorplan from it. In each, the closed layout first, then the recovered
 # one with its hand-off views, each followed by the project's own checks on
 # its routed netlist. A grade's placed layout is held to the released
-# floorplan again, and its abstract to the released one.
+# floorplan again, and its abstract to the released one. make signoff is
+# release 1.2's, below.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-level
+.PHONY: signoff-level signoff-release-1.1
 
-signoff:
+signoff-release-1.1:
 	$(MAKE) signoff-level GRADE=
 	$(MAKE) signoff-level GRADE=fast
 
@@ -442,6 +458,9 @@ $(HANDOFF_LIBS): $(HANDOFF_DIR)/$(LEVEL)_%.lib: $(HANDOFF_MODEL_SDC) $(STAMPS)/h
 	sed -i -e '1i /* $(VIEW_NOTE) */' -e '/generated-by: /d' $@
 
 # Standard-cell leakage at TT by Vt class, closed and recovered
+LEAKAGE_BEFORE_TITLE ?= Closed layout
+LEAKAGE_AFTER_TITLE  ?= Recovered layout (hand-off)
+
 $(HANDOFF_LEAKAGE): $(STAMPS)/handoff.sum
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	for stage in closed recovered; do \
@@ -449,8 +468,8 @@ $(HANDOFF_LEAKAGE): $(STAMPS)/handoff.sum
 	  DEF_FILE=$$def LEAKAGE_REPORT=$(HANDOFF_LOGS)/leakage_$$stage.txt $(CHECK_OPENROAD) scripts/leakage_report.tcl \
 	    > $(HANDOFF_LOGS)/leakage_$$stage.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/leakage_$$stage.log; exit 1; }; \
 	done
-	{ echo "# Closed layout"; cat $(HANDOFF_LOGS)/leakage_closed.txt; echo; \
-	  echo "# Recovered layout (hand-off)"; cat $(HANDOFF_LOGS)/leakage_recovered.txt; } > $@
+	{ echo "# $(LEAKAGE_BEFORE_TITLE)"; cat $(HANDOFF_LOGS)/leakage_closed.txt; echo; \
+	  echo "# $(LEAKAGE_AFTER_TITLE)"; cat $(HANDOFF_LOGS)/leakage_recovered.txt; } > $@
 
 handoff: $(HANDOFF_FILES) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_LEAKAGE)
 	ls -l $^
@@ -496,6 +515,8 @@ CHECK_NETLIST  ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(PLACED_NETLIST)
 CHECK_DEF      ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(PLACED_DEF))
 CHECK_SPEF     ?= $(if $(filter $(RESULTS)/6_final.def,$(CHECK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 CHECK_OPENROAD  = PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads $(NUM_CORES)
+CHECK_SYNTH    ?= $(SYNTH_NETLIST)
+CHECK_DESIGN   ?= design.json
 
 .PHONY: checks scan-flush scan-flush-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report \
   worst-paths worst-paths-fails register-report register-report-fails hold-buffers hold-buffers-fails
@@ -529,17 +550,17 @@ scan-flush-fails: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	grep -q '^FAIL chain 3 position 200 ' $(SCAN_FLUSH_BAD)/check.log
 
 # Control outputs known after both resets, from an unknown start
-reset-xsim: $(SYNTH_NETLIST) $(CHECK_NETLIST)
-	python3 scripts/reset_xsim.py rtl $(SYNTH_NETLIST) $(CHECK_NETLIST) \
+reset-xsim: $(CHECK_SYNTH) $(CHECK_NETLIST)
+	python3 scripts/reset_xsim.py rtl $(CHECK_SYNTH) $(CHECK_NETLIST) --design $(CHECK_DESIGN) \
 	  --simulator "$(SIMULATE)" --out $(CHECKS_DIR)/reset_xsim
 
 # The same run must fail on a netlist whose core reset input is tied off.
 RESET_XSIM_BAD := $(CHECKS_DIR)/reset_xsim_fails
 
-reset-xsim-fails: $(SYNTH_NETLIST)
+reset-xsim-fails: $(CHECK_SYNTH)
 	mkdir -p $(RESET_XSIM_BAD)
-	sed "s/(rst_n)/(1'b1)/g" $(SYNTH_NETLIST) > $(RESET_XSIM_BAD)/$(TOP)_no_core_reset.v
-	! cmp -s $(SYNTH_NETLIST) $(RESET_XSIM_BAD)/$(TOP)_no_core_reset.v
+	sed "s/(rst_n)/(1'b1)/g" $(CHECK_SYNTH) > $(RESET_XSIM_BAD)/$(TOP)_no_core_reset.v
+	! cmp -s $(CHECK_SYNTH) $(RESET_XSIM_BAD)/$(TOP)_no_core_reset.v
 	status=0; python3 scripts/reset_xsim.py $(RESET_XSIM_BAD)/$(TOP)_no_core_reset.v \
 	  --simulator "$(SIMULATE)" --out $(RESET_XSIM_BAD) > $(RESET_XSIM_BAD)/check.log || status=$$?; \
 	  cat $(RESET_XSIM_BAD)/check.log; test $$status -eq 1
@@ -603,9 +624,9 @@ hold-buffers: $(CHECK_NETLIST)
 	$(HOLD_BUFFERS) $(CHECK_NETLIST) | tee $(CHECKS_DIR)/hold_buffers_$(basename $(notdir $(CHECK_NETLIST))).txt
 
 # The count must fail on a netlist without hold buffers, the synthesized one.
-hold-buffers-fails: $(SYNTH_NETLIST)
+hold-buffers-fails: $(CHECK_SYNTH)
 	mkdir -p $(CHECKS_DIR)
-	status=0; $(HOLD_BUFFERS) $(SYNTH_NETLIST) > $(CHECKS_DIR)/hold_buffers_fails.log || status=$$?; \
+	status=0; $(HOLD_BUFFERS) $(CHECK_SYNTH) > $(CHECKS_DIR)/hold_buffers_fails.log || status=$$?; \
 	  cat $(CHECKS_DIR)/hold_buffers_fails.log; test $$status -eq 1
 	grep -q '^HOLD BUFFERS FAIL: no instance named hold' $(CHECKS_DIR)/hold_buffers_fails.log
 
@@ -631,3 +652,220 @@ worst-paths-fails:
 	status=0; $(WORST_PATHS) --signoff $(WORST_PATHS_BAD)/timing --modes func --out $(WORST_PATHS_BAD) \
 	  > $(WORST_PATHS_BAD)/check.log 2>&1 || status=$$?; cat $(WORST_PATHS_BAD)/check.log; test $$status -eq 1
 	grep -q 'not in the placed design: u_missing.flop/D' $(WORST_PATHS_BAD)/check.log
+
+# Functional ECO: the tile counter of release 1.2
+# Release 1.1's RTL and testbench stay in rtl/ and tb/, so that make still
+# rebuilds its layouts. The change is a patch that make applies to a copy of
+# them; the new RTL's synthesis is the golden netlist of the ECO, which works
+# on each grade's recovered layout.
+ECO           := eco1
+ECO_PATCH     := eco/tile_count.patch
+ECO_SRC       := build/$(ECO)/src
+ECO_STAMPS    := build/$(ECO)/stamps
+ECO_DIR       := $(BUILD)/$(ECO)
+ECO_RTL_FILES  = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+
+.PHONY: eco-src eco-synth
+
+$(ECO_STAMPS)/src.sum: FORCE
+	$(call stamp,$(ECO_PATCH) $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/*.sv)),)
+
+$(ECO_SRC)/applied: $(ECO_STAMPS)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_DIR)/stamps/synth.sum: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,LANES=$(LANES) SDC=$(SDC))
+
+$(ECO_SYNTH_NETLIST): SYNTH_DIR := $(ECO_DIR)/synth
+$(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/stamps/synth.sum
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Start of the ECO
+# Release 1.1's closed and recovered layouts of the grade, rebuilt from
+# rtl/ and the release's flow and held to the digests that run r12 recorded.
+# A checkout whose rtl/ is not the release's cannot rebuild them.
+RELEASE_DIGESTS := eco/release_1.1.sha256
+RELEASE_CHECK    = python3 scripts/release_digests.py $(RELEASE_DIGESTS)
+ECO_START_BAD   := $(ECO_DIR)/start_fails
+
+.PHONY: eco-rtl eco-start eco-start-fails
+
+eco-rtl:
+	$(RELEASE_CHECK) $(RTL_FILES) || { echo "rtl/ is not release 1.1's RTL, from which the ECO's start is built" \
+	  "(see $(RELEASE_DIGESTS) for the release's commit)"; exit 1; }
+
+eco-start: eco-rtl
+	$(MAKE) recover
+	$(RELEASE_CHECK) $(FINAL_DEF) $(RECOVERED_DEF) || { echo "the rebuilt start is not release 1.1's layout"; exit 1; }
+
+# The start check must fail on a recovered layout with one cell moved.
+eco-start-fails:
+	rm -rf $(ECO_START_BAD)
+	mkdir -p $(ECO_START_BAD)
+	awk '/^COMPONENTS/ { inside = 1 } inside && /PLACED \(/ && !done { sub(/PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(RECOVERED_DEF) > $(ECO_START_BAD)/$(TOP).def
+	! cmp -s $(RECOVERED_DEF) $(ECO_START_BAD)/$(TOP).def
+	status=0; $(RELEASE_CHECK) $(RECOVERED_DEF)=$(ECO_START_BAD)/$(TOP).def > $(ECO_START_BAD)/check.log || status=$$?; \
+	  cat $(ECO_START_BAD)/check.log; test $$status -eq 1
+	grep -q '^FAIL $(RECOVERED_DEF): .* is not the release' $(ECO_START_BAD)/check.log
+
+# Patch
+# Derived from the recovered layout's netlist and the new RTL's synthesis,
+# and committed beside the stage that applies it, so that a reader sees
+# every added cell and connection. A derived patch that differs from the
+# committed one stops the build. The registers compared by proof are those
+# of the modules that the RTL patch changes.
+ECO_PATCH_FILE  := eco/patch_$(LEVEL).tcl
+ECO_CHAINS_FILE := eco/scan_chains_$(LEVEL).tsv
+ECO_WORK        := $(ECO_DIR)/patch
+ECO_SCOPE       := u_csr. u_out_stage.
+ECO_DERIVE = python3 scripts/eco_patch.py --golden $(ECO_SYNTH_NETLIST) --liberty $(PLATFORM_DIR)/lib/NLDM \
+  --sat "$(SAT_SOLVER)" --level $(LEVEL) $(foreach scope,$(ECO_SCOPE),--scope $(scope))
+
+.PHONY: eco-patch eco-patch-update
+
+$(ECO_DIR)/stamps/patch.sum: FORCE | eco-start $(ECO_SYNTH_NETLIST)
+	$(call stamp,$(RECOVERED_RESULTS)/6_final.v $(RECOVERED_RESULTS)/6_final.def $(SCAN_CHAINS) $(ECO_SYNTH_NETLIST) \
+	  scripts/eco_patch.py tools/eco.mk,SCOPE=$(ECO_SCOPE))
+
+$(ECO_WORK)/patch.tcl: $(ECO_DIR)/stamps/patch.sum
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)
+	$(ECO_DERIVE) --layout $(RECOVERED_RESULTS)/6_final.v --def $(RECOVERED_RESULTS)/6_final.def \
+	  --chains $(SCAN_CHAINS) --chains-out $(ECO_WORK)/scan_chains.tsv --work $(ECO_WORK)/solver \
+	  --patched $(ECO_WORK)/patched.v --out $@.new | tee $(ECO_WORK)/patch.log
+	mv $@.new $@
+
+eco-patch: $(ECO_WORK)/patch.tcl
+	cmp $(ECO_WORK)/patch.tcl $(ECO_PATCH_FILE) && cmp $(ECO_WORK)/scan_chains.tsv $(ECO_CHAINS_FILE) \
+	  || { echo "the committed patch differs from the one derived now: see $(ECO_WORK), then make eco-patch-update"; exit 1; }
+
+eco-patch-update: $(ECO_WORK)/patch.tcl
+	cp $(ECO_WORK)/patch.tcl $(ECO_PATCH_FILE)
+	cp $(ECO_WORK)/scan_chains.tsv $(ECO_CHAINS_FILE)
+
+# ECO stage
+# The patch and its clock cells on the recovered, routed database; the
+# flow's final stage then writes the database, netlist, parasitics and GDS
+# as a variant of the flow.
+ECO_RESULTS   := $(FLOW_DIR)/results/asap7/$(TOP)/$(ECO)
+ECO_ODB       := $(ECO_RESULTS)/6_final.odb
+ECO_FINAL_DIR := $(FLOW_DIR)/final_$(ECO)
+ECO_DEF       := $(ECO_FINAL_DIR)/$(TOP).def
+ECO_GDS       := $(ECO_FINAL_DIR)/$(TOP).gds
+ECO_CHAINS    := $(ECO_RESULTS)/scan_chains.tsv
+COUNT_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
+
+.PHONY: eco
+
+$(ECO_DIR)/stamps/stage.sum: FORCE | eco-patch
+	$(call stamp,$(RECOVERED_ODB) $(ECO_PATCH_FILE) $(ECO_CHAINS_FILE) eco/tile_count.tcl $(SDC_FILES) $(FLOW_SETTINGS) \
+	  flow/write_def.tcl tools/tools.mk tools/eco.mk,BACKEND_CORES=$(BACKEND_CORES) BUFFER=$(COUNT_CLOCK_BUFFER))
+
+$(ECO_GDS): $(ECO_DIR)/stamps/stage.sum
+	rm -rf $(ECO_RESULTS) $(ECO_FINAL_DIR)
+	mkdir -p $(ECO_RESULTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(RECOVERED_ODB) PATCH_FILE=$(ECO_PATCH_FILE) \
+	  COUNT_CLOCK_BUFFER=$(COUNT_CLOCK_BUFFER) FUNC_SDC=$(SDC) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  MIN_CLK_ROUTING_LAYER=M4 OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(PNR_BACKEND_SCRIPT) eco/tile_count.tcl > $(ECO_DIR)/stage.log 2>&1 || { tail -20 $(ECO_DIR)/stage.log; exit 1; }
+	grep -E '^(Patch:|Count clock:|Nets routed again:|Cells added)' $(ECO_DIR)/stage.log
+	cp $(RECOVERED_RESULTS)/5_route.sdc $(RECOVERED_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	cp $(ECO_CHAINS_FILE) $(ECO_CHAINS)
+	$(BACKEND_MAKE) FLOW_VARIANT=$(ECO) do-6_final.sdc do-6_report do-gds
+	mkdir -p $(ECO_FINAL_DIR)
+	ODB_FILE=$(ECO_ODB) DEF_FILE=$(ECO_DEF) $(PNR_SCRIPT) flow/write_def.tcl
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_GDS)
+
+eco: $(ECO_GDS)
+
+# Equivalence of a patched netlist with the new RTL's synthesis, register by
+# register with scan_en held low, as for the layout of release 1.1
+ECO_EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
+
+define eco_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	DESIGN_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" VERILOG_FILE=$(ECO_SYNTH_NETLIST) \
+	  NETLIST_FILE=$(1)/in/synthesized.v $(PNR_SCRIPT) flow/write_netlist.tcl > $(1)/netlists.log 2>&1
+	$(2) NETLIST_FILE=$(1)/in/placed.v $(PNR_SCRIPT) flow/write_netlist.tcl >> $(1)/netlists.log 2>&1
+	echo "$$LAYOUT_JOB" > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE) 2>&1 | tee run.log
+endef
+
+.PHONY: eco-equivalence eco-ci
+
+eco-equivalence: $(ECO_GDS)
+	$(call eco_equivalence,$(ECO_EQUIVALENCE_DIR),ODB_FILE=$(ECO_ODB))
+
+# In CI the patch is derived from the placed netlist of release 1.1's RTL and
+# applied there, and the result is proved equal to the new RTL's synthesis.
+ECO_CI_DIR := $(ECO_DIR)/ci
+
+eco-ci: $(EQUIVALENCE_DIR)/passed $(ECO_SYNTH_NETLIST)
+	rm -rf $(ECO_CI_DIR)
+	mkdir -p $(ECO_CI_DIR)
+	$(ECO_DERIVE) --layout $(EQUIVALENCE_DIR)/layout/in/placed.v --def $(PLACED_DEF) \
+	  --chains $(SCAN_CHAINS) --chains-out $(ECO_CI_DIR)/scan_chains.tsv --work $(ECO_CI_DIR)/solver \
+	  --patched $(ECO_CI_DIR)/patched.v --out $(ECO_CI_DIR)/patch.tcl | tee $(ECO_CI_DIR)/patch.log
+	$(call eco_equivalence,$(ECO_CI_DIR)/equivalence,DESIGN_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(MACRO_LEFS)" VERILOG_FILE=$(ECO_CI_DIR)/patched.v)
+
+# Hand-off views and checks of the ECO'd layout
+# The release 1.1 hand-off rules, on the ECO'd layout, into a folder of the
+# ECO's own; its leakage report sets the recovered layout of release 1.1
+# beside it. The views are committed in views/eco1/ (views/fast/eco1/).
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_VIEWS_DIR   := $(VIEWS_DIR)/$(ECO)
+ECO_HANDOFF = $(MAKE) -o $(ECO_GDS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) STAMPS=$(ECO_DIR)/stamps/handoff \
+  RESULTS=$(RECOVERED_RESULTS) RECOVERED_RESULTS=$(ECO_RESULTS) RECOVERED_ODB=$(ECO_ODB) RECOVERED_GDS=$(ECO_GDS) \
+  VIEW_NOTE="Generated by make eco-handoff (flow/handoff.tcl) from the ECO'd layout of $(LEVEL), release 1.2; do not edit" \
+  LEAKAGE_BEFORE_TITLE="Recovered layout of release 1.1" LEAKAGE_AFTER_TITLE="ECO'd layout of release 1.2 (hand-off)"
+
+.PHONY: eco-handoff eco-views eco-abstract eco-checks
+
+eco-handoff: $(ECO_GDS)
+	$(ECO_HANDOFF) handoff
+
+eco-views: eco-handoff
+	mkdir -p $(ECO_VIEWS_DIR)
+	cp $(ECO_HANDOFF_DIR)/$(LEVEL).lef $(ECO_HANDOFF_DIR)/$(LEVEL)_ss.lib $(ECO_HANDOFF_DIR)/$(LEVEL)_ff.lib $(ECO_VIEWS_DIR)/
+
+eco-abstract: eco-handoff
+	python3 scripts/compare_abstracts.py $(RELEASED_LEF) $(ECO_HANDOFF_DIR)/$(LEVEL).lef
+	$(ECO_HANDOFF) check-abstract-fails
+
+eco-checks: $(ECO_GDS)
+	$(MAKE) -o $(ECO_GDS) checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DEF=$(ECO_RESULTS)/6_final.def \
+	  CHECK_SPEF=$(ECO_RESULTS)/6_final.spef CHECKS_DIR=$(ECO_DIR)/checks SCAN_CHAINS=$(ECO_CHAINS) \
+	  CHECK_SYNTH=$(ECO_SYNTH_NETLIST) CHECK_DESIGN=eco/halfbeak_eco1.json
+
+# Sign-off of release 1.2
+# Each grade's release 1.1 layouts are rebuilt and held to their digests,
+# the ECO is applied, and the ECO'd layout is proved equal to the new RTL
+# and signed off with its hand-off views and the project's own checks. The
+# 1.125 GHz grade goes first, as the 1.25 GHz grade takes its floorplan
+# from it.
+.PHONY: signoff eco-signoff
+
+signoff:
+	$(MAKE) eco-signoff GRADE=
+	$(MAKE) eco-signoff GRADE=fast
+
+eco-signoff:
+	$(MAKE) eco
+	$(MAKE) eco-start-fails eco-equivalence eco-handoff
+	signoff run signoff/$(LEVEL)_$(ECO).toml $(SIGNOFF_ARGS)
+	$(MAKE) eco-checks eco-abstract

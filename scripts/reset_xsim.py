@@ -16,13 +16,13 @@ CORE_OUTPUTS = ("edge_tready", "pix_tvalid", "pix_tlast")
 APB_OUTPUTS = ("apb_pready", "apb_pslverr")
 
 
-def file_list(design, out):
+def file_list(design, out, design_file):
     """Writes the simulator's file list for the RTL ("rtl") or for a netlist."""
     out.mkdir(parents=True, exist_ok=True)
     kit_files, _ = cell_models.kit_cells()
     lines = [f"-v {path}" for path in kit_files]
     if design == "rtl":
-        sources = json.loads(Path("design.json").read_text())["files"]
+        sources = json.loads(Path(design_file).read_text())["files"]
         lines += [str(Path(path).resolve()) for path in cell_models.MACRO_MODELS.values()]
         lines += [str(Path(path).resolve()) for path in sources]
     else:
@@ -79,12 +79,13 @@ def main():
     parser.add_argument("designs", nargs="+", help="rtl, or a gate-level netlist")
     parser.add_argument("--simulator", required=True, help="simulator command that takes -f FILE")
     parser.add_argument("--out", required=True, help="folder for the file lists and logs")
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     args = parser.parse_args()
 
     failed = []
     for index, design in enumerate(args.designs):
         out = Path(args.out) / (design if design == "rtl" else f"netlist{index}")
-        files = file_list(design, out)
+        files = file_list(design, out, args.design)
         log = out / "simulation.log"
         with open(log, "w") as output:
             command = shlex.split(args.simulator) + ["-f", str(files)]

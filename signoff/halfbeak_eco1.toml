@@ -1,0 +1,36 @@
+# Release 1.2 of the 1.125 GHz grade: the tile counter, added by an ECO on
+# the recovered layout of release 1.1
+include = ["signoff/halfbeak.limits.toml", "signoff/halfbeak_eco1_design.toml", "signoff/halfbeak_modes.toml"]
+name = "halfbeak_eco1"
+
+[vars]
+layout = "build/flow"
+
+[files]
+synth = "build/eco1/synth/halfbeak.v"
+def = "$layout/final_eco1/halfbeak.def"
+gds = "$layout/final_eco1/halfbeak.gds"
+
+# Only the counter's cells are new. Its clock gate and clock buffer hang on
+# the register bus's leaf, and the tile pulse's register on the output
+# stage's port leaf; they and the new registers are the clock tree's only
+# change.
+[frozen]
+start = "$layout/final_recovered/halfbeak.def"
+keep = ["ports", "pins", "outline", "placement", "clock_tree"]
+except = ["u_csr.u_count_gate.*", "u_csr.tile_count*", "u_out_stage.tile_sent*"]
+reason = "the tile counter's clock gate, clock buffer and registers, which the ECO adds"
+
+# Hand-off views of release 1.2, committed and rebuilt from the ECO'd layout
+[[rebuilt]]
+committed = "views/eco1/halfbeak.lef"
+built = "build/eco1/handoff/halfbeak.lef"
+
+[[rebuilt]]
+committed = "views/eco1/halfbeak_*.lib"
+built = "build/eco1/handoff/halfbeak_*.lib"
+
+# Leakage at TT, macros included, no more than release 1.1's goal
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.2980
