@@ -300,21 +300,222 @@ foreach name [dict keys $released] {
 estimate_parasitics -placement
 repair_design -verbose
 
+# Timing of the new paths
+# Only paths that end on new logic are repaired, at the flow's margins. The
+# other data inputs of released registers and the outputs are left out for
+# the repair, as their wires and slack are the released layout's, which a
+# placement estimate would misjudge. The functional constraints time the
+# scan hops' hold too. Sign-off times everything on the routed layout.
+# Names are compared without their escapes, which the timer and the
+# database write differently.
+set released_set {}
+foreach name $released_nets {
+  dict set released_set [string map {\\ {}} $name] 1
+}
+set released_cells {}
+foreach name [dict keys $released] {
+  dict set released_cells [string map {\\ {}} $name] 1
+}
+
+proc released_inputs {} {
+  global released_cells released_set
+  set pins {}
+  foreach cell [get_cells *] {
+    if {![dict exists $released_cells [string map {\\ {}} [get_full_name $cell]]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [dict exists $released_set [string map {\\ {}} [get_full_name $net]]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc repair_new_paths {} {
+  set excluded [released_inputs]
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set_false_path -to $excluded
+  set_false_path -to [all_outputs]
+  puts "Paths to [llength $excluded] released inputs and to the outputs left out of the repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+  unset_path_exceptions -to $excluded
+  unset_path_exceptions -to [all_outputs]
+}
+
+repair_new_paths
+
 foreach name [dict keys $released] {
   [$block findInst $name] setPlacementStatus LOCKED
 }
 detailed_placement
 foreach name [dict keys $released] {
   lassign [dict get $released $name] location master status
-  set inst [$block findInst $name]
-  $inst setPlacementStatus $status
-  $inst setDoNotTouch 0
+  [$block findInst $name] setPlacementStatus $status
 }
-foreach name $released_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    $net setDoNotTouch 0
+
+# Routing
+# Wires of every net whose pins changed are taken up, so that the router
+# routes them whole with the new ones.
+proc route_nets {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr count
   }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  return $count
+}
+
+proc nets_of_new_cells {} {
+  global released
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $released [$inst getName]] || [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
+
+set rerouted [lsort -unique [concat $touched_nets [nets_of_new_cells]]]
+puts "Nets routed again: [route_nets $rerouted]"
+
+# Rounds on the routed layout's own extraction
+# The first repair went by placement estimates. Each further round extracts
+# the routed layout, isolates the released nets that the new logic loads
+# where their released paths have little to spare, and
+# repairs the new paths on extracted wires; cells that the round adds or
+# changes, and their nets, are placed and routed again.
+proc new_cell_states {} {
+  global released
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $released [$inst getName]] && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+  return $states
+}
+
+# A buffer at the driver takes the new loads of a released net, so that the
+# released paths keep their load and wire. It is put in where the released
+# paths through the net have less than the isolation margin to spare, and
+# where a new load misses hold, since the released net itself cannot be
+# padded.
+proc isolate_new_loads {round} {
+  global released_cells released_set
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ISOLATION_BUFFER)]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || ![dict exists $released_set [string map {\\ {}} [$net getName]]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![dict exists $released_cells [string map {\\ {}} [[$iterm getInst] getName]]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set hold_slack 1e9
+    foreach iterm $loads {
+      set load_pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$load_pin ne ""} {
+        set hold_slack [expr {min($hold_slack, [get_property $load_pin slack_min])}]
+      }
+    }
+    if {[get_property $pin slack_max] >= $::env(ISOLATION_SETUP_MARGIN) && $hold_slack >= $::env(HOLD_SLACK_MARGIN)} {
+      continue
+    }
+    incr count
+    set buffer [odb::dbInst_create $block $master eco1_isolate_${round}_$count]
+    set output [odb::dbNet_create $block eco1_isolated_${round}_$count]
+    $net setDoNotTouch 0
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $net setDoNotTouch 1
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
+  return $count
+}
+
+define_process_corner -ext_model_index 0 X
+foreach round {2 3} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $::env(WORK_DIR) round_$round.spef]
+  write_spef $spef
+  read_spef $spef
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set before [new_cell_states]
+  global_route -start_incremental
+  puts "Round $round: [isolate_new_loads $round] released nets isolated from new loads"
+  repair_new_paths
+  foreach name [dict keys $released] {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach name [dict keys $released] {
+    lassign [dict get $released $name] location master status
+    [$block findInst $name] setPlacementStatus $status
+  }
+  set changed {}
+  set nets {}
+  dict for {name state} [new_cell_states] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend changed $name
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  puts "Round $round: [llength $changed] cells added or changed, nets routed again: [route_nets $nets]"
+  set rerouted [lsort -unique [concat $rerouted $nets]]
 }
 
 # Released cells where they were
@@ -325,49 +526,21 @@ foreach name [dict keys $released] {
   if {$inst eq "NULL"} {
     error "released cell $name is gone"
   }
+  $inst setDoNotTouch 0
   if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
     puts "moved or changed: $name"
     incr moved
   }
 }
+foreach name $released_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
 if {$moved > 0} {
   error "$moved released cells moved or changed master"
 }
-
-# Routing
-# Wires of every net whose pins changed are taken up, so that the router
-# routes them whole with the new ones.
-set rerouted {}
-foreach name $touched_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && $name ni $rerouted} {
-    lappend rerouted $name
-  }
-}
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $rerouted} {
-      lappend rerouted [$net getName]
-    }
-  }
-}
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Nets routed again: [llength $rerouted]"
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
 # Fill and supplies
 filler_placement $fill_masters
@@ -380,5 +553,5 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "Cells added $added, removed [llength $removed_cells], released cells moved 0"
+puts "Cells added $added, removed [llength $removed_cells], released cells moved 0, nets routed again [llength $rerouted]"
 write_db $::env(OUTPUT_ODB)

@@ -339,6 +339,9 @@ class Simulation:
         self.values[net] = self.function(base, pin)(values, self.mask) & self.mask
         return []
 
+    def inputs_of(self, base):
+        return [pin for pin in self.cell_inputs[base]]
+
     def netlist_inputs(self, base, pins):
         return [pin for pin in pins if pin not in self.functions[base]]
 
@@ -785,6 +788,19 @@ class Patch:
                 best = ((distance, name), pins["SE"])
         return best[1] if best else "scan_en"
 
+    def clock_of(self, golden_clock):
+        """The layout's clock net for a new register: a new gate's output, the clock root, or the
+        net that clocks a layout register on the same golden clock net."""
+        if golden_clock in self.realized:
+            return self.realized[golden_clock]
+        if golden_clock == "clk":
+            return "clk"
+        siblings = sorted(key for key, cell in self.golden_registers.items()
+                          if self.golden.cells[cell][1].get("CLK") == golden_clock and key in self.layout_registers)
+        if not siblings:
+            raise SystemExit(f"no layout register shares the clock net {golden_clock} of the new netlist")
+        return self.layout.cells[self.layout_registers[siblings[0]]][1]["CLK"]
+
     def build(self):
         changed, added, gates = self.compare()
         self.changed, self.added, self.added_gates = changed, added, gates
@@ -815,8 +831,7 @@ class Patch:
             pins = self.golden.cells[cell][1]
             purpose = f"{register_key(cell)}: new register"
             data = self.realize(pins["D"], purpose)
-            clock = pins["CLK"]
-            clock = self.realized.get(clock, "clk") if clock != "clk" else "clk"
+            clock = self.clock_of(pins["CLK"])
             self.new_cell(SCAN_FLOP, {"D": data, "CLK": clock, "SE": self.scan_enable(cell), "SI": None,
                                       "QN": outputs[cell]}, purpose, name=cell)
         for cell in changed:
@@ -825,6 +840,101 @@ class Patch:
             pins = self.golden.cells[cell][1]
             data = self.realize(pins["D"], f"{register_key(cell)}: new next state")
             self.rewired.append((layout_cell, "D", self.layout.cells[layout_cell][1]["D"], data))
+
+    def depth(self, net):
+        """Logic levels from a register, port or macro to a layout net."""
+        if not hasattr(self, "depths"):
+            self.depths = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.depths:
+                stack.pop()
+                continue
+            driver = self.layout.drivers.get(current)
+            if driver is None:
+                self.depths[current] = 0
+                stack.pop()
+                continue
+            master, pins = self.layout.cells[driver[0]]
+            base = base_name(master)
+            if base in FLOPS or base in CLOCK_GATES or base in TIES or base not in self.golden_sim.functions:
+                self.depths[current] = 0
+                stack.pop()
+                continue
+            inputs = [pins[p] for p in pins if p not in self.golden_sim.functions[base]]
+            pending = [n for n in inputs if n not in self.depths]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.depths[current] = 1 + max((self.depths[n] for n in inputs), default=0)
+            stack.pop()
+        return self.depths[net]
+
+    def absorbs(self, master, pin, output):
+        """Whether a cell's output is 1 whenever one input is 1, whatever the others."""
+        base = base_name(master)
+        function = self.golden_sim.function(base, output)
+        inputs = [p for p in self.golden_sim.inputs_of(base)]
+        values = {p: random.getrandbits(64) for p in inputs}
+        values[pin] = (1 << 64) - 1
+        return function(values, (1 << 64) - 1) == (1 << 64) - 1
+
+    def fold(self):
+        """A new select that ORs into a changed register's old next state moves ahead of the
+        old OR gate that drives it, onto that gate's earliest input, so that the late path
+        through the gate gains no level."""
+        drivers = {}
+        for index, (name, master, pins, _) in enumerate(self.cells):
+            for pin, net in pins.items():
+                if net and pin in self.golden_sim.functions.get(base_name(master), {}):
+                    drivers[net] = index
+        kept = []
+        self.folded = []
+        for move in self.rewired:
+            cell, pin, old_net, new_net = move
+            index = drivers.get(new_net)
+            if pin != "D" or index is None:
+                kept.append(move)
+                continue
+            name, master, pins, purpose = self.cells[index]
+            select_pins = [p for p, n in pins.items() if n == old_net]
+            output = [p for p in pins if p in self.golden_sim.functions[base_name(master)]][0]
+            uses = sum(1 for _, _, other, _ in self.cells for n in other.values() if n == old_net)
+            if len(select_pins) != 1 or uses != 1 or not self.absorbs(master, select_pins[0], output):
+                kept.append(move)
+                continue
+            net = old_net
+            while True:
+                driver = self.layout.drivers.get(net)
+                if driver is None or len(self.layout.loads.get(net, [])) != 1:
+                    driver = None
+                    break
+                driver_master, driver_pins = self.layout.cells[driver[0]]
+                if base_name(driver_master).startswith(("BUF", "HB")):
+                    net = driver_pins["A"]
+                    continue
+                break
+            if driver is None:
+                kept.append(move)
+                continue
+            gate, gate_output = driver
+            gate_master, gate_pins = self.layout.cells[gate]
+            base = base_name(gate_master)
+            if base not in self.golden_sim.functions:
+                kept.append(move)
+                continue
+            choices = [p for p in gate_pins if p not in self.golden_sim.functions[base]
+                       and self.absorbs(gate_master, p, gate_output)]
+            if not choices:
+                kept.append(move)
+                continue
+            earliest = min(choices, key=lambda p: (self.depth(gate_pins[p]), p))
+            pins[select_pins[0]] = gate_pins[earliest]
+            kept.append((gate, earliest, gate_pins[earliest], new_net))
+            self.cells[index] = (name, master, pins, f"{purpose}, ahead of {gate}/{earliest}")
+            self.folded.append((cell, gate, earliest))
+        self.rewired = kept
 
     def sweep(self):
         """Layout cells whose every load was a rewired pin, and their own sole drivers."""
@@ -986,10 +1096,18 @@ def write_patch(patch, out, golden_path, layout_path, level):
                 connections = " ".join(f"{pin} {escape(net) if net else '{}'}" for pin, net in sorted(pins.items()))
                 lines.append(f"add_cell {escape(name)} {master} {{{connections}}}")
         lines.append("")
-    moves = [move for move in patch.rewired if move[1] == "D"]
+    registers = set(patch.layout_registers.values())
+    moves = [move for move in patch.rewired if move[1] == "D" and move[0] in registers]
     if moves:
         lines.append("# Changed registers take their new next state")
         for cell, pin, old, new in moves:
+            lines.append(f"move_pin {escape(cell)} {pin} {escape(new)} ;# was {old}")
+        lines.append("")
+    folded = [move for move in patch.rewired if move[0] not in registers]
+    if folded:
+        lines.append("# Registers whose old next state comes from an OR gate take the new select on that")
+        lines.append("# gate's earliest input, so that its late inputs gain no level")
+        for cell, pin, old, new in folded:
             lines.append(f"move_pin {escape(cell)} {pin} {escape(new)} ;# was {old}")
         lines.append("")
     for flops, chain, before, after in patch.stitched:
@@ -1086,7 +1204,7 @@ def main():
     Path(options.work).mkdir(parents=True, exist_ok=True)
 
     random.seed(options.seed)
-    functions, _ = read_functions(options.liberty)
+    functions, inputs = read_functions(options.liberty)
     held = {}
     for item in options.hold:
         name, value = item.split("=")
@@ -1099,9 +1217,11 @@ def main():
     sources = {}
     layout_sim = Simulation(layout, functions, sources, options.patterns, held)
     golden_sim = Simulation(golden, functions, sources, options.patterns, held)
+    golden_sim.cell_inputs = inputs
 
     patch = Patch(golden, layout, golden_sim, layout_sim, (functions, held), options)
     patch.build()
+    patch.fold()
     patch.sweep()
     chains, fields_of = read_chains(options.chains)
     stitch(patch, chains, fields_of, options.chain_limit)
@@ -1115,6 +1235,7 @@ def main():
         print(f"changed: {cell}")
     for flops, chain, before, after in patch.stitched:
         print(f"chain {chain}: {len(flops)} new registers between {before} and {after}")
+    print(f"selects moved ahead of an OR input {len(patch.folded)}")
     print(f"cells added {len(patch.cells)}, removed {len(patch.removed)}, pins moved {len(patch.rewired)}")
 
 

@@ -18,8 +18,8 @@ gds = "$layout/final_eco1/halfbeak.gds"
 [frozen]
 start = "$layout/final_recovered/halfbeak.def"
 keep = ["ports", "pins", "outline", "placement", "clock_tree"]
-except = ["u_csr.u_count_gate.*", "u_csr.tile_count*", "u_out_stage.tile_sent*"]
-reason = "the tile counter's clock gate, clock buffer and registers, which the ECO adds"
+except = ["u_csr.u_count_gate.*", "u_csr.tile_count*", "u_csr.count_selected*", "u_out_stage.tile_sent*"]
+reason = "the tile counter's clock gate, clock buffer and new registers, which the ECO adds to the tree"
 
 # Hand-off views of release 1.2, committed and rebuilt from the ECO'd layout
 [[rebuilt]]

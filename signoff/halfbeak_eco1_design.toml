@@ -88,22 +88,6 @@ module = "hb_sram_256x64"
 reason = "unchanged since release 1.1; its mutants are drawn by the release 1.1 configurations"
 
 [[mutants.keep]]
-module = "hb_booth_recode"
-reason = "unchanged since release 1.1; its mutants are drawn by the release 1.1 configurations"
-
-[[mutants.keep]]
-module = "hb_booth_row"
-reason = "unchanged since release 1.1; its mutants are drawn by the release 1.1 configurations"
-
-[[mutants.keep]]
-module = "hb_csa_level"
-reason = "unchanged since release 1.1; its mutants are drawn by the release 1.1 configurations"
-
-[[mutants.keep]]
-module = "hb_dot2"
-reason = "unchanged since release 1.1; its mutants are drawn by the release 1.1 configurations"
-
-[[mutants.keep]]
 module = "hb_lane"
 reason = "unchanged since release 1.1; its mutants are drawn by the release 1.1 configurations"
 
