@@ -214,13 +214,17 @@ bench-lanes3:
 # What CI runs on every landing
 # The 1.25 GHz grade follows the 1.125 GHz one through placement, with the
 # released floorplan read from the placed layout of the latter.
-ci: model-test bench ci-flow
-	$(MAKE) ci-flow GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
-	$(MAKE) -j3 --output-sync=target ci-eco-bench ci-eco ci-eco-fast
+# The release 1.2 testbench runs beside the flows; the patch of each grade
+# is then applied to its placed netlist and proved equal to the new RTL's
+# synthesis.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-release ci-eco-bench
+	$(MAKE) -j2 --output-sync=target ci-eco ci-eco-fast
 
-# The tile counter's RTL and testbench, and its patch on the placed
-# netlist of each grade, proved equal to the new RTL's synthesis
-.PHONY: ci-eco-bench ci-eco ci-eco-fast
+.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast
+
+ci-release: model-test bench ci-flow
+	$(MAKE) ci-flow GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
 
 ci-eco-bench: eco-src
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
@@ -661,8 +665,8 @@ worst-paths-fails:
 ECO           := eco1
 ECO_PATCH     := eco/tile_count.patch
 ECO_SRC       := build/$(ECO)/src
-ECO_STAMPS    := build/$(ECO)/stamps
 ECO_DIR       := $(BUILD)/$(ECO)
+ECO_STAMPS    := $(ECO_DIR)/stamps
 ECO_RTL_FILES  = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 
@@ -766,7 +770,7 @@ ECO_FINAL_DIR := $(FLOW_DIR)/final_$(ECO)
 ECO_DEF       := $(ECO_FINAL_DIR)/$(TOP).def
 ECO_GDS       := $(ECO_FINAL_DIR)/$(TOP).gds
 ECO_CHAINS    := $(ECO_RESULTS)/scan_chains.tsv
-COUNT_CLOCK_BUFFER := BUFx4_ASAP7_75t_R
+COUNT_CLOCK_BUFFER := BUFx6f_ASAP7_75t_R
 ISOLATION_BUFFER   := BUFx2_ASAP7_75t_R
 
 # Margins of the new paths' repair (ps), the flow's own
@@ -869,12 +873,22 @@ eco-checks: $(ECO_GDS)
 # Each grade's release 1.1 layouts are rebuilt and held to their digests,
 # the ECO is applied, and the ECO'd layout is proved equal to the new RTL
 # and signed off with its hand-off views and the project's own checks. The
-# 1.125 GHz grade goes first, as the 1.25 GHz grade takes its floorplan
-# from it.
-.PHONY: signoff eco-signoff
+# 1.125 GHz grade's start is built first, as the 1.25 GHz grade takes its
+# floorplan from it, and the copy of the new RTL before both; then the two
+# grades run side by side.
+.PHONY: signoff eco-signoff eco-signoff-grades eco-signoff-1125 eco-signoff-1250
 
 signoff:
+	$(MAKE) eco-start eco-src GRADE=
+	$(MAKE) eco-src GRADE=fast
+	$(MAKE) -j2 --output-sync=target eco-signoff-grades
+
+eco-signoff-grades: eco-signoff-1125 eco-signoff-1250
+
+eco-signoff-1125:
 	$(MAKE) eco-signoff GRADE=
+
+eco-signoff-1250:
 	$(MAKE) eco-signoff GRADE=fast
 
 eco-signoff:

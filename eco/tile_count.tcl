@@ -22,8 +22,16 @@ foreach inst [$block getInsts] {
   dict set released [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 set released_nets {}
+set released_loads {}
 foreach net [$block getNets] {
   lappend released_nets [$net getName]
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  dict set released_loads [string map {\\ {}} [$net getName]] $count
 }
 
 # Fill comes out, and goes back in the same cells
@@ -427,7 +435,7 @@ proc new_cell_states {} {
 # where a new load misses hold, since the released net itself cannot be
 # padded.
 proc isolate_new_loads {round} {
-  global released_cells released_set
+  global released_cells released_set released_loads
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ISOLATION_BUFFER)]
   set count 0
@@ -445,7 +453,15 @@ proc isolate_new_loads {round} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "" || [llength $loads] == 0} {
+    # A new cell that took over a released pin adds no load.
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0
+        || $count <= [dict get $released_loads [string map {\\ {}} [$net getName]]]} {
       continue
     }
     set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]

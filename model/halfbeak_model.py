@@ -324,3 +324,12 @@ def stream_beats(tiles, tables, gain, offset, lanes=4):
         results.append(result)
     overlong_tiles = sum(result.overlong for result in results)
     return StreamResult(edge_beats, pix_beats, results, overlong_tiles)
+
+
+# Tile count (release 1.2)
+COUNT_BITS = 32
+
+
+def tile_count(start, pix_beats):
+    """TILE_COUNT after a stream of (data, last) pixel beats, from a written or reset value."""
+    return (start + sum(last for _, last in pix_beats)) % (1 << COUNT_BITS)

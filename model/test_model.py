@@ -451,3 +451,14 @@ class StreamTest(unittest.TestCase):
 
 if __name__ == "__main__":
     unittest.main()
+
+
+class TileCountTest(unittest.TestCase):
+    def test_counts_last_beats_and_wraps(self):
+        beats = [(0, 0)] * 15 + [(0, 1)]
+        self.assertEqual(model.tile_count(0, beats * 3), 3)
+        self.assertEqual(model.tile_count(0xFFFFFFFE, beats * 3), 1)
+
+    def test_empty_tiles_count(self):
+        stream = model.stream_beats([EMPTY, EMPTY], Tables(), 16, 0)
+        self.assertEqual(model.tile_count(7, stream.pix_beats), 9)
