@@ -216,24 +216,27 @@ bench-lanes3:
 # released floorplan read from the placed layout of the latter.
 # The release 1.2 testbench runs beside the flows; the patch of each grade
 # is then applied to its placed netlist and proved equal to the new RTL's
-# synthesis.
+# synthesis. The flow's own make runs its stages in order, so each side
+# runs its make with one job.
 ci:
 	$(MAKE) -j2 --output-sync=target ci-release ci-eco-bench
 	$(MAKE) -j2 --output-sync=target ci-eco ci-eco-fast
 
 .PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast
 
-ci-release: model-test bench ci-flow
-	$(MAKE) ci-flow GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
+ci-release:
+	$(MAKE) -j1 model-test bench ci-flow
+	$(MAKE) -j1 ci-flow GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
 
-ci-eco-bench: eco-src
+ci-eco-bench:
+	$(MAKE) -j1 eco-src
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
 
 ci-eco:
-	$(MAKE) eco-ci
+	$(MAKE) -j1 eco-ci
 
 ci-eco-fast:
-	$(MAKE) eco-ci GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
+	$(MAKE) -j1 eco-ci GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
 
 # Back end
 # Clock tree, routing and the final database run on more threads than the
@@ -886,10 +889,10 @@ signoff:
 eco-signoff-grades: eco-signoff-1125 eco-signoff-1250
 
 eco-signoff-1125:
-	$(MAKE) eco-signoff GRADE=
+	$(MAKE) -j1 eco-signoff GRADE=
 
 eco-signoff-1250:
-	$(MAKE) eco-signoff GRADE=fast
+	$(MAKE) -j1 eco-signoff GRADE=fast
 
 eco-signoff:
 	$(MAKE) eco
