@@ -20,6 +20,27 @@ halfbeak,setup_slack_ns,0.105377
 halfbeak,synth_cells,25544
 halfbeak,timed_endpoints,27895
 halfbeak,wire_length_um,197084
+halfbeak_eco1,bench_cycles,37283
+halfbeak_eco1,bench_idle_end_ns,107158
+halfbeak_eco1,bench_idle_start_ns,105380
+halfbeak_eco1,bench_records,2312
+halfbeak_eco1,bench_tile_overhead_cycles,24
+halfbeak_eco1,bench_tiles,72
+halfbeak_eco1,bench_workload_end_ns,105255
+halfbeak_eco1,bench_workload_start_ns,72112
+halfbeak_eco1,cell_area_um2,5172.87
+halfbeak_eco1,core_area_um2,22027.2
+halfbeak_eco1,die_area_um2,22353.6
+halfbeak_eco1,excepted_endpoints,1018
+halfbeak_eco1,exceptions,19
+halfbeak_eco1,hold_slack_ns,0.016651
+halfbeak_eco1,max_delays_ns,15.889
+halfbeak_eco1,period_ns,0.889
+halfbeak_eco1,power_mw,67.755
+halfbeak_eco1,setup_slack_ns,0.003205
+halfbeak_eco1,synth_cells,25876
+halfbeak_eco1,timed_endpoints,28033
+halfbeak_eco1,wire_length_um,199782
 halfbeak_fast,bench_cycles,37283
 halfbeak_fast,bench_idle_end_ns,107158
 halfbeak_fast,bench_idle_start_ns,105380
@@ -42,6 +63,28 @@ halfbeak_fast,setup_slack_ns,0.034033
 halfbeak_fast,synth_cells,26237
 halfbeak_fast,timed_endpoints,27895
 halfbeak_fast,wire_length_um,203154
+halfbeak_fast_eco1,bench_cycles,37283
+halfbeak_fast_eco1,bench_idle_end_ns,107158
+halfbeak_fast_eco1,bench_idle_start_ns,105380
+halfbeak_fast_eco1,bench_records,2312
+halfbeak_fast_eco1,bench_tile_overhead_cycles,24
+halfbeak_fast_eco1,bench_tiles,72
+halfbeak_fast_eco1,bench_workload_end_ns,105255
+halfbeak_fast_eco1,bench_workload_start_ns,72112
+halfbeak_fast_eco1,cell_area_um2,5083.19
+halfbeak_fast_eco1,core_area_um2,22027.2
+halfbeak_fast_eco1,die_area_um2,22353.6
+halfbeak_fast_eco1,excepted_endpoints,1018
+halfbeak_fast_eco1,exceptions,19
+halfbeak_fast_eco1,hold_slack_ns,0.012558
+halfbeak_fast_eco1,max_delays_ns,15.8
+halfbeak_fast_eco1,period_ns,0.8
+halfbeak_fast_eco1,power_mw,72.9468
+halfbeak_fast_eco1,power_workload_ns,29826
+halfbeak_fast_eco1,setup_slack_ns,0.010092
+halfbeak_fast_eco1,synth_cells,26503
+halfbeak_fast_eco1,timed_endpoints,28033
+halfbeak_fast_eco1,wire_length_um,208715
 halfbeak_fast_recovered,bench_cycles,37283
 halfbeak_fast_recovered,bench_idle_end_ns,107158
 halfbeak_fast_recovered,bench_idle_start_ns,105380
