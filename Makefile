@@ -229,7 +229,7 @@ ci-release:
 	$(MAKE) -j1 ci-flow GRADE=fast DROPIN_REFERENCE=$(PLACED_DEF)
 
 ci-eco-bench:
-	$(MAKE) -j1 eco-src
+	$(MAKE) -j1 eco-src eco-bench-lanes3
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
 
 ci-eco:
@@ -899,3 +899,30 @@ eco-signoff:
 	$(MAKE) eco-start-fails eco-equivalence eco-handoff
 	signoff run signoff/$(LEVEL)_$(ECO).toml $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks eco-abstract
+
+# The release 1.2 testbench on an engine of three lanes, as tb/lanes3.sh
+# runs release 1.1's: the instance takes LANES = 3 in a copy of the bench,
+# and every run of the ECO's design file runs with +lanes=3.
+ECO_LANES3 := build/$(ECO)/lanes3
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/halfbeak_eco1.json"))["bench"]["files"]))')
+KIT_SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: eco-bench-lanes3
+
+eco-bench-lanes3: $(ECO_SRC)/applied
+	rm -rf $(ECO_LANES3)
+	mkdir -p $(ECO_LANES3)
+	sed 's/^  halfbeak dut (/  halfbeak #(.LANES(3)) dut (/' $(ECO_SRC)/tb/halfbeak_tb.sv > $(ECO_LANES3)/halfbeak_tb.sv
+	grep -q 'halfbeak #(.LANES(3)) dut' $(ECO_LANES3)/halfbeak_tb.sv
+	$(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module halfbeak_tb --Mdir $(ECO_LANES3)/obj \
+	  -j 4 --build-jobs 4 --output-split 3000 -o halfbeak_tb -v $(KIT_SEQ_MODEL) \
+	  $(filter-out $(ECO_SRC)/tb/halfbeak_tb.sv,$(ECO_BENCH_FILES)) $(ECO_RTL_FILES) $(ECO_LANES3)/halfbeak_tb.sv \
+	  > $(ECO_LANES3)/build.log 2>&1 || { tail -20 $(ECO_LANES3)/build.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("eco/halfbeak_eco1.json"))["bench"]["plusargs"]))' \
+	  > $(ECO_LANES3)/runs.txt
+	failed=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  $(ECO_LANES3)/obj/halfbeak_tb $$plusargs +lanes=3 +period_ns=0.889 > $(ECO_LANES3)/$$name.log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $(ECO_LANES3)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(ECO_LANES3)/$$name.log; \
+	  then echo "PASS $$name"; else echo "FAIL $$name (see $(ECO_LANES3)/$$name.log)"; failed=1; fi; \
+	done < $(ECO_LANES3)/runs.txt; test $$failed -eq 0

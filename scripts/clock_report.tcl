@@ -60,6 +60,15 @@ proc groups_of {name master} {
   if {[dict exists $port_registers $name]} {
     lappend groups "port registers"
   }
+
+  # Sinks of the tile counter (release 1.2), and the read data registers
+  # on the leaf that also clocks the counter's gate
+  if {[regexp {^(u_csr\.tile_count|u_csr\.count_selected|u_out_stage\.tile_sent)} $name]} {
+    lappend groups "tile counter"
+  }
+  if {[regexp {^u_csr\.rdata} $name]} {
+    lappend groups "CSR read data"
+  }
   return [concat $groups [list "all registers"]]
 }
 
