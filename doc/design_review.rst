@@ -201,3 +201,79 @@ was built.
        of 29.8 us.
      - ``power`` of ``halfbeak_fast`` with ``workload_ns`` in its record
        (r09, r11)
+
+Review of the tile-counter ECO
+==============================
+
+The plan's section on the tile counter was reviewed against the released
+project (register map, register bus block, output stage, sign-off
+configurations and run records), looking for faults in operation, at
+limits and mode changes, and against the budgets. Cases were worked by
+hand; nothing was run. The plan was corrected for each finding before the
+RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 7 34 34
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A gate enabled by the accepted last beat is shut when the registered
+       pulse arrives a cycle later, so one tile reads 0 (or one tile
+       late). Without the reset in its enable, a ``rst_n`` pulse after some
+       tiles leaves the count as it was, and after power-up it is unknown.
+     - high
+     - The gate opens for the registered tile pulse, an executed
+       ``TILE_COUNT`` write, or the core reset.
+     - Bench run ``tile_count`` (one tile, back-to-back and empty tiles,
+       ``rst_n`` in mid-count) at 4 lanes (sign-off's ``bench``) and 3
+       lanes (``make eco-bench-lanes3``); four-state reset simulation of
+       both ECO'd netlists (``make eco-checks``, r14)
+   * - 17
+     - 32 scan-flop clock pins on one new ICGx1 load it with about 15 fF
+       before wire, about 135 ps of rise time at TT against the 60 ps
+       clock-pin limit, at both grades.
+     - high
+     - The gate drives the count through a clock buffer of its own; gate,
+       buffer and registers are the ``[frozen]`` clock-tree exceptions.
+     - ``electrical`` and ``clocks`` of ``halfbeak_eco1`` and
+       ``halfbeak_fast_eco1``; the clock report of the new sinks (r14).
+       A BUFx4 left ten clock pins at 60.6 ps at 1.25 GHz (r13); the
+       buffer is a BUFx6f (40.2 and 43.2 ps)
+   * - 18
+     - A tile-pulse register behind the new gate at the south edge is
+       clocked a gate delay late, and either far from its pin or fed by
+       ``pix_tready`` across the die, against the rule that port registers
+       sit at their pin on a leaf near the mean arrival.
+     - medium
+     - The pulse is registered beside ``credit_return`` on the output
+       stage's ungated port leaf, reset by the core reset; only the count
+       is behind the new gate.
+     - ``slack`` of both ECO configurations for ``pix_tready`` at SS and FF;
+       port-register arrival against the mean in ``clocks`` and in the
+       clock report (r14)
+   * - 19
+     - Run r11 recorded no digest of the recovered layouts, so the ECO's
+       start cannot be compared with the release, and a digest taken from
+       the ECO's own rebuild proves nothing.
+     - medium
+     - A clean rebuild at the release commit recorded the SHA-256 of both
+       grades' closed and recovered DEFs in ``eco/release_1.1.sha256``, and
+       the ECO holds its rebuilt start to them.
+     - Run r12; ``make eco-start``, and ``make eco-start-fails`` on a copy
+       with one cell moved (r14, r15)
+   * - 20
+     - The release 1.1 recovered configurations keep ``[[rebuilt]]`` on
+       ``views/`` and ``views/fast/``; 1.2 views committed there, or built
+       through the same hand-off folder, fail one side.
+     - medium
+     - Release 1.2 views are built in ``build/eco1/handoff/`` and
+       ``build/fast/eco1/handoff/`` and committed in ``views/eco1/`` and
+       ``views/fast/eco1/``, checked by the ECO configurations; the 1.1
+       views stay as released.
+     - ``rebuilt`` of ``halfbeak_eco1``, ``halfbeak_fast_eco1`` (r15) and
+       of ``halfbeak_recovered``, ``halfbeak_fast_recovered`` (r15)

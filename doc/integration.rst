@@ -377,6 +377,42 @@ clock gate together; the pattern tool takes the order from the grade's own
 889 ps, and its timing models carry its own insertion delay. ``make
 handoff GRADE=fast`` writes its views into ``build/fast/handoff/``.
 
+Release 1.2: the tile counter
+=============================
+
+Release 1.2 adds ``TILE_COUNT`` at 0x018 (see the interface
+specification). For the chip nothing changes at the pins: the abstract of
+each grade has release 1.1's outline, pins and keep-out (``make
+eco-abstract``), and the supplies, clocks, port budgets and exceptions are
+those above. What changes:
+
+- the register map, by one register, which firmware reads to see that an
+  engine is making progress, and clears by writing 0 while the engine is
+  idle;
+- the timing models, since the new logic sits behind ``pix_tready`` and
+  on the register bus: ``views/eco1/`` and ``views/fast/eco1/`` hold the
+  abstracts and SS and FF models of release 1.2, and ``views/`` and
+  ``views/fast/`` stay those of release 1.1;
+- the scan chains: 34 new registers join three chains of each grade as
+  short segments, in the chain tables ``eco/scan_chains_halfbeak.tsv`` and
+  ``eco/scan_chains_halfbeak_fast.tsv``, which the pattern tool takes in
+  place of the flow's; no chain passes 500 flops;
+- power and drop, by a few hundredths of a mW: 67.76 mW charged to the
+  drop check at 1.125 GHz and 72.95 mW at 1.25 GHz, with the drop of
+  release 1.1 (1.17% and 1.45% on ``VDD``, run r14).
+
+The change is all-layer. The released layouts hold no spare cells, so the
+ECO places new cells in free sites and routes new wires on every layer up
+to M7, and the base layers change. A metal-only change in a later release
+needs a base layout that carries spare cells: a few dozen each of the
+gates that such patches use (AND, OR, AO21 and AO22, inverters, buffers),
+scan flops with their inputs tied and a clock gate, spread over the
+register bus block and the output stage, each with its inputs tied off to
+tie cells and kept from repair, and left unconnected to the clock tree so
+that the tree builder is not stopped by them. A patch then reconnects
+spares with new wires only, and the ``[frozen]`` table keeps the base
+layers.
+
 Estimates
 =========
 

@@ -512,3 +512,106 @@ layout), on its own closed layout, and signed off by
 ``signoff/halfbeak_fast_recovered.toml``. The cells of the scan enable tree
 are held, like the clock tree's, since the functional timing cannot see
 their slew. The Vt mix bounds are those of 1.0.
+
+Tile counter (release 1.2)
+==========================
+
+Software can see whether an engine is idle, but not how far it has got, so
+the chip's firmware cannot tell a stalled engine from a slow one. Release
+1.2 adds one register, ``TILE_COUNT`` at 0x018, which counts the tiles
+whose last beat has been accepted at the pixel port (the interface
+specification gives its function). It is made as an ECO on the recovered
+layouts of release 1.1 of both grades: placement, clock tree, outline and
+pins stay as released, and only the new logic is placed and routed.
+
+Where the new logic sits
+------------------------
+
+The output stage already registers each accepted beat as
+``credit_return``, on an ungated leaf of the east strip near the ``pix_``
+pins. The tile pulse ``tile_sent`` is registered beside it, from the same
+handshake and ``pix_tlast``, on the same leaf, and the core reset clears
+it. No new register therefore takes ``pix_tready`` far from its pin or
+behind a clock gate, and the pulse has a whole cycle to cross the die to
+the register bus block at the south edge.
+
+In the register bus block the count sits behind a clock gate of its own,
+which opens for the registered pulse, for an executed write of
+``TILE_COUNT`` and while the core reset is asserted, like the block's
+other gates. The count therefore increments in the cycle after the pulse,
+and the reset clears it. A write is taken only while the engine is idle,
+when no tile can end, and an assertion in the block checks that a write
+never meets a pulse. The read is one more select beside the response of
+the other registers.
+
+Clocking
+--------
+
+The count's gate hangs on the leaf that clocks the block's response gate,
+so the new registers are clocked with the read data register that they
+feed. Its 32 clock pins would load an ICGx1 with about 15 fF before wire,
+which gives about 135 ps of rise time at TT against the kit's 60 ps limit,
+so the gate drives them through a BUFx6f of their own (a BUFx4 left ten
+of them at 60.6 ps at 1.25 GHz, run r13). The gate, the buffer
+and the 33 new registers are the clock tree's only change; the extra load
+moves the response gate's leaf by a few ps, and sign-off times the block's
+hold paths again.
+
+How the patch is made
+---------------------
+
+``rtl/`` and ``tb/`` stay as released, so that make rebuilds release 1.1's
+layouts. The change is ``eco/tile_count.patch``, which make applies to a
+copy in ``build/eco1/src/``, and the new RTL's synthesis at each grade's
+period is the golden netlist. The RTL is written for a small change at the
+gates: the response of the other registers is a kept net,
+``register_response``, so that the golden netlist holds a net equal to the
+layout's old read data, and the read select costs one cell a bit.
+
+``scripts/eco_patch.py`` derives the gate-level patch. It simulates the
+layout's netlist and the golden one on the same random values of every
+register, port and macro output, matched by name, with ``scan_en`` held
+low. A register that the golden netlist adds, or whose next state differs
+from the layout's, gets its input cone copied from the golden netlist down
+to the first nets that the layout already has. Every register of the
+changed modules that simulation finds alike is proved alike by the solver,
+and so is every net that the patch takes from the layout, because a change
+that only a rare access makes (a read of one address) can hide from random
+values. Layout cells that only fed a replaced input are removed. New
+registers are scan flops that join the nearest chain as one segment. Each
+grade's patch is committed with its chain table (``eco/patch_halfbeak.tcl``,
+``eco/patch_halfbeak_fast.tcl``), one comment line per new net naming the
+pins it joins, and the build stops if a patch derived again differs.
+
+``eco/tile_count.tcl`` applies the patch on the routed, recovered database.
+It adds the cells, hangs the clock cells on their leaves, puts each new
+cell at the middle of the placed pins it joins and legalizes with every
+released cell locked. Released nets and cells are kept from repair, so
+only the new nets are buffered or sized. The wires of every new or touched
+net are taken up and routed again, and the fill goes back in the gaps.
+
+The start is each grade's recovered layout, rebuilt from ``rtl/`` and held
+to the digests that a clean rebuild of release 1.1 recorded
+(``eco/release_1.1.sha256``, run r12).
+
+Budget
+------
+
+The plan expected about 32 flops, a 32-bit incrementer, 32 write selects, a
+clock gate, a decode and 32 read selects, some 200 to 300 cells, about 1%
+of the placed cells, in a layout at 53% utilization. The counter's paths
+are short at either period. The risk was the wire from the output stage in
+the east strip to the register bus block at the south edge, which the
+registered pulse absorbs, and the new load on the block's clock leaf.
+
+Figures
+-------
+
+Run r14 signed off both ECO'd layouts. The patch added 216 cells at
+1.125 GHz and 233 at 1.25 GHz (the derived patch's 213, the count's clock
+buffer, and the buffers and hold padding of the repair), 0.7% of the
+placed cells, and removed, moved or resized no released cell. The new
+registers joined three chains of each grade, which now hold at most 467
+flops. Setup at SS is +3.2 ps and +10.1 ps, hold +16.7 ps and +12.6 ps,
+and leakage at TT 1.2950 and 1.2957 mW against goals of 1.298 and
+1.300 mW, with the Vt mix at 0.2% and 0.3% SLVT.

@@ -5,7 +5,8 @@ Runs
 One row for each run that decided something. Slacks are in ps, the worst
 setup at SS and the worst hold of every corner and mode, against the
 grade's period (889 ps, or 800 ps for the 1.25 GHz grade in runs r08 to
-r10) with 27 ps setup uncertainty and 5% derates. Overflow is the global
+r10 and for the second figure of runs r12 to r15) with 27 ps setup
+uncertainty and 5% derates. Overflow is the global
 router's count of edges short of tracks, and DRC the router's and the
 kit's deck's markers. Area is the netlist's cell and macro area in um2. A
 dash means the stage did not reach that figure. Slacks rest on the SRAMs'
@@ -113,6 +114,41 @@ typical-only view and are estimates.
      - 0
      - 0
      - 12,168 and 12,077
+   * - r12
+     - release 1.1 rebuilt from a clean checkout to its recovered layouts;
+       digests of the ECO's start
+     - +102.1, +33.9 closed; +10.1, +10.1 recovered (by the recovery's timer)
+     - 0
+     - +16.6, +12.2
+     - -
+     - -
+     - as r11
+   * - r13
+     - tile-counter ECO at 1.125 GHz, five attempts to GDS; slack FAIL on
+       four
+     - -259 to +3.5
+     - -
+     - -1.4 to +16.8
+     - 0
+     - 0
+     - -
+   * - r14
+     - tile-counter ECO of both grades, whole sign-off (PASS)
+     - +3.2, +10.1
+     - 0
+     - +16.7, +12.6
+     - 0
+     - 0
+     - 5,173 and 5,083 cells (7,022 macros)
+   * - r15
+     - release run of release 1.2, both ECO'd layouts, from a clean
+       checkout (PASS)
+     - +3.2, +10.1
+     - 0
+     - +16.7, +12.6
+     - 0
+     - 0
+     - as r14
 
 Records:
 
@@ -138,4 +174,14 @@ Records:
   power, drop and clocks
 - ``r10_grade_recovery.rst``: leakage recovery of the 1.25 GHz grade
 - ``r11_release.rst``: the release run of release 1.1, all four layouts
+  under the release bars
+- ``r12_release_start.rst``: the clean rebuild of release 1.1 and the
+  digests that the ECO's start is held to
+- ``r13_eco_attempts.rst``: the tile-counter ECO at 1.125 GHz, from the
+  first patch to the one that met timing, with the failing paths of each
+  attempt
+- ``r14_eco_signoff.rst``: sign-off of both ECO'd layouts, the frozen
+  figures, clocks of the new sinks and the read data registers, and the
+  project's own checks
+- ``r15_release.rst``: the release run of release 1.2, both ECO'd layouts
   under the release bars
