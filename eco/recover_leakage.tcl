@@ -30,6 +30,64 @@ proc corner_libraries {corner} {
   return $names
 }
 
+# Spare cells
+# With SPARE_CELLS, the cells of the floorplan's table stay as they are:
+# they are RVT already, and a later metal-only change expects them where
+# and as the table lists them. Every listed name must be in the design.
+proc read_spare_cells {block} {
+  if {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS) eq ""} {
+    return {}
+  }
+  set path $::env(SPARE_CELLS)
+  set listed {}
+  set header 0
+  set line_number 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {!$header} {
+      if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
+        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+      }
+      set header 1
+    } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $listed [lindex $fields 0]]
+              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+      error "$path line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+    } else {
+      dict set listed [lindex $fields 0] $line_number
+    }
+  }
+  close $channel
+  if {[dict size $listed] == 0} {
+    error "$path lists no spare cells"
+  }
+  set spares {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $listed $name]} {
+      dict set spares $name [[$inst getMaster] getName]
+    }
+  }
+  dict for {name line_number} $listed {
+    if {![dict exists $spares $name]} {
+      error "spare cell $name ($path line $line_number) is not in the design"
+    }
+  }
+  return $spares
+}
+
+set spare_cells [read_spare_cells [ord::get_db_block]]
+set spare_reason "spare cell: off the clock tree and outside the scan chains"
+
+proc is_spare {inst} {
+  global spare_cells
+  return [dict exists $spare_cells [string map {\\ {}} [get_full_name $inst]]]
+}
+
 # Modes and scenes
 # The port budgets count from the built tree, as at sign-off.
 set ::clock_tree_built 1
@@ -128,6 +186,9 @@ set candidates {}
 set clock_cells 0
 set held_cells 0
 foreach inst [get_cells *] {
+  if {[is_spare $inst]} {
+    continue
+  }
   set master_name [get_property $inst ref_name]
   set flavour [lindex [flavour_of $master_name] 1]
   if {$flavour eq "" || $flavour eq "R" || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
@@ -145,6 +206,9 @@ foreach inst [get_cells *] {
 }
 puts "Candidates: [llength $candidates] low-Vt logic cells; $clock_cells on the clock network\
   and $held_cells held by the flow stay"
+if {[dict size $spare_cells] > 0} {
+  puts "Spare cells: [dict size $spare_cells] listed cells stay as they are ($spare_reason)"
+}
 
 # Leakage at TT of each swap
 # Taken once for each cell type, on its first instance.
@@ -315,7 +379,7 @@ foreach swap $swaps {
 foreach inst [get_cells *] {
   set master_name [get_property $inst ref_name]
   set flavour [lindex [flavour_of $master_name] 1]
-  if {$flavour eq "" || $flavour eq "R" || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
+  if {$flavour eq "" || $flavour eq "R" || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name] || [is_spare $inst]} {
     continue
   }
   set name [get_full_name $inst]
@@ -337,5 +401,13 @@ foreach inst [get_cells *] {
   puts $record "$kind\t$name\t$master_name\t\t$refusal\t$slack\t$group"
 }
 close $record
+
+# Spare cells unchanged
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $spare_cells $name] && [[$inst getMaster] getName] ne [dict get $spare_cells $name]} {
+    error "spare cell $name changed from [dict get $spare_cells $name] to [[$inst getMaster] getName]"
+  }
+}
 
 write_db $::env(OUTPUT_ODB)

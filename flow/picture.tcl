@@ -15,6 +15,20 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Spare cells, where the design has them, stand out in the first
+# highlight colour.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+  set table [open $::env(SPARE_CELLS)]
+  while {[gets $table line] >= 0} {
+    set name [lindex [split $line "\t"] 0]
+    if {[string match "#*" $line] || $name eq "name"} {
+      continue
+    }
+    select -type Inst -name $name -highlight 0
+  }
+  close $table
+}
+
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 save_image -area $area -width 800 $::env(PICTURE)

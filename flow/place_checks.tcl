@@ -4,6 +4,62 @@
 set block [ord::get_db_block]
 set failures {}
 
+# Spare cells
+# With SPARE_CELLS, the floorplan's table names them. Their clock pins are
+# tied low and they stay off the chains, so the clock and scan checks leave
+# them out. Every listed name must be in the design.
+proc read_spare_cells {block} {
+  if {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS) eq ""} {
+    return {}
+  }
+  set path $::env(SPARE_CELLS)
+  set listed {}
+  set header 0
+  set line_number 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {!$header} {
+      if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
+        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+      }
+      set header 1
+    } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $listed [lindex $fields 0]]
+              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+      error "$path line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+    } else {
+      dict set listed [lindex $fields 0] $line_number
+    }
+  }
+  close $channel
+  if {[dict size $listed] == 0} {
+    error "$path lists no spare cells"
+  }
+  set spares {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $listed $name]} {
+      dict set spares $name [[$inst getMaster] getName]
+    }
+  }
+  dict for {name line_number} $listed {
+    if {![dict exists $spares $name]} {
+      error "spare cell $name ($path line $line_number) is not in the design"
+    }
+  }
+  return $spares
+}
+
+set spare_cells [read_spare_cells $block]
+set spare_reason "spare cell: off the clock tree and outside the scan chains"
+set spare_pins 0
+set spare_endpoints 0
+set spare_flops 0
+
 # Timing
 # Parasitics are estimated from the global placement; the report is taken
 # at the slow corner.
@@ -56,8 +112,37 @@ puts "Placement timing in $report"
 
 # Constraints
 # Every endpoint must be timed and every register clocked.
-with_output_to_variable setup_log {
-  check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+if {[dict size $spare_cells] == 0} {
+  with_output_to_variable setup_log {
+    check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
+  }
+} else {
+  with_output_to_variable setup_log {
+    check_setup -verbose -multiple_clock -loops -generated_clocks
+  }
+
+  # Unclocked pins of the spare cells are dropped from the list; any
+  # other pin or message is kept as a warning.
+  with_output_to_variable clock_log {
+    check_setup -verbose -no_clock
+  }
+  set unclocked {}
+  foreach line [split $clock_log "\n"] {
+    if {[regexp {^\s+(\S+)/[^/\s]+$} $line -> inst_name]} {
+      if {[dict exists $spare_cells [string map {\\ {}} $inst_name]]} {
+        incr spare_pins
+      } else {
+        lappend unclocked [string trim $line]
+      }
+    } elseif {[string trim $line] ne ""
+              && ![regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $line]} {
+      append setup_log "$line\n"
+    }
+  }
+  if {[llength $unclocked] > 0} {
+    append setup_log "Warning: [llength $unclocked] unclocked register/latch pins besides the spare cells'\n  "
+    append setup_log [join $unclocked "\n  "] "\n"
+  }
 }
 if {[regexp {Warning} $setup_log]} {
   puts $setup_log
@@ -73,6 +158,10 @@ with_output_to_variable endpoint_log {
 set untimed {}
 foreach line [split $endpoint_log "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+    continue
+  }
+  if {[regexp {^(.+)/[^/]+$} $pin_name -> inst_name] && [dict exists $spare_cells [string map {\\ {}} $inst_name]]} {
+    incr spare_endpoints
     continue
   }
   set endpoint [get_pins -quiet $pin_name]
@@ -193,6 +282,12 @@ proc driving_port {net} {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {[dict exists $spare_cells [string map {\\ {}} $name]]} {
+    if {[regexp {^(DFF|SDF)} $master]} {
+      incr spare_flops
+    }
+    continue
+  }
   if {[string match DFF* $master] && !([string match DFFASRHQN* $master] && [string match u_rst_sync_* $name])} {
     lappend failures "flop $name ($master) is outside the scan chains"
   } elseif {[string match SDF* $master]} {
@@ -204,6 +299,11 @@ foreach inst [$block getInsts] {
       lappend failures "scan flop $name is not stitched (SE on [$enable_net getName], driven by $drivers)"
     }
   }
+}
+
+if {[dict size $spare_cells] > 0} {
+  puts "Spare cells: $spare_pins unclocked pins, $spare_endpoints untimed endpoints and $spare_flops flops of\
+    [dict size $spare_cells] listed cells left out of the clock and scan checks ($spare_reason)"
 }
 
 if {[llength $failures] > 0} {

@@ -4,6 +4,59 @@ set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set chain_limit $::env(SCAN_CHAIN_MAX_FLOPS)
 
+# Spare cells
+# With SPARE_CELLS, the floorplan's table names them. Their clock pins are
+# tied low, so a trace from them would end at a tie cell. Every listed name
+# must be in the design.
+proc read_spare_cells {block} {
+  if {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS) eq ""} {
+    return {}
+  }
+  set path $::env(SPARE_CELLS)
+  set listed {}
+  set header 0
+  set line_number 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {!$header} {
+      if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
+        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+      }
+      set header 1
+    } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $listed [lindex $fields 0]]
+              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+      error "$path line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+    } else {
+      dict set listed [lindex $fields 0] $line_number
+    }
+  }
+  close $channel
+  if {[dict size $listed] == 0} {
+    error "$path lists no spare cells"
+  }
+  set spares {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $listed $name]} {
+      dict set spares $name [[$inst getMaster] getName]
+    }
+  }
+  dict for {name line_number} $listed {
+    if {![dict exists $spares $name]} {
+      error "spare cell $name ($path line $line_number) is not in the design"
+    }
+  }
+  return $spares
+}
+
+set spare_cells [read_spare_cells $block]
+set spare_reason "spare cell: off the clock tree and outside the scan chains"
+
 # First placement
 # The pins are placed with the floorplan, so the flow's own placement
 # without pins is skipped, and the flops get their places here.
@@ -55,8 +108,13 @@ proc clock_port {net} {
 }
 
 array set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $spare_cells [string map {\\ {}} [$inst getName]]]} {
+    incr spare_flops
     continue
   }
   set domain [clock_port [[$inst findITerm CLK] getNet]]
@@ -64,6 +122,10 @@ foreach inst [$block getInsts] {
     error "Scan flop [$inst getName] has no clock port"
   }
   lappend flops($domain) $inst
+}
+if {[dict size $spare_cells] > 0} {
+  set spare_gates [llength [lsearch -all [dict values $spare_cells] ICG*]]
+  puts "Spare cells: $spare_flops flops and $spare_gates clock gates left out of the chains ($spare_reason)"
 }
 
 # Chains per domain

@@ -19,6 +19,8 @@ SCAN_CHAIN_LIMIT = 500
 CHANNEL_UM = 10.0
 FLUSH_UM = 2.16
 ORIENTATIONS = {"N": "R0", "FN": "MY", "FS": "MX", "S": "R180"}
+SPARE_HEADER = "name\tmaster\tisland\tx_um\ty_um\ttie_net"
+SPARE_REASON = "spare cell: off the clock tree and outside the scan chains"
 
 # Cells that placement adds: port buffers and repair buffers
 ADDED_BY_PLACEMENT = re.compile(r"^(input|output|rebuffer)\d+$")
@@ -160,6 +162,45 @@ def read_chains(path):
     return {chain: sorted(flops) for chain, flops in chains.items()}
 
 
+def read_spares(path):
+    """Spare cells of the floorplan's table by instance name: master, island, x and y (um), tie net."""
+    spares = {}
+    header = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if line.startswith("#") or not line.strip():
+                continue
+            if not header:
+                if line != SPARE_HEADER:
+                    raise ValueError(f"{path}:{number}: expected the header {SPARE_HEADER!r}")
+                header = True
+                continue
+            fields = line.split("\t")
+            if (len(fields) != 6 or not all(fields) or fields[0] in spares
+                    or not all(re.fullmatch(r"-?\d+(\.\d+)?", value) for value in fields[3:5])):
+                raise ValueError(f"{path}:{number}: expected a new instance name, master, island, "
+                                 f"x and y in um, and tie net: {line!r}")
+            name, master, island, x, y, tie_net = fields
+            spares[name] = (master, island, float(x), float(y), tie_net)
+    if not spares:
+        raise ValueError(f"{path}: no spare cells listed")
+    return spares
+
+
+def fixed_outline(settings):
+    """DIE_AREA and CORE_AREA of the settings in um, or None where the flow sizes the outline itself."""
+    die, core = settings.get("DIE_AREA", ""), settings.get("CORE_AREA", "")
+    if not die and not core:
+        return None
+    boxes = [tuple(float(value) for value in text.split()) for text in (die, core)]
+    if any(len(box) != 4 for box in boxes):
+        raise ValueError(f"DIE_AREA = {die!r} and CORE_AREA = {core!r} must both hold four numbers")
+    if "FLOORPLAN_UTILIZATION" not in settings:
+        raise ValueError("a fixed outline needs FLOORPLAN_UTILIZATION, the utilization target")
+    return boxes[0], boxes[1], float(settings["FLOORPLAN_UTILIZATION"]) / 100
+
+
 class Checks:
     def __init__(self):
         self.passed = 0
@@ -213,6 +254,7 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True,
                         help="the flow's settings files, a later one overriding an earlier")
     parser.add_argument("--reference", help="released layout that a speed grade must match as a drop-in")
+    parser.add_argument("--spares", help="spare-cell table of the floorplan, whose flops stay off the chains")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -225,6 +267,11 @@ def main():
     die = design["die"]
     die_width, die_height = die[2] - die[0], die[3] - die[1]
     components = design["components"]
+    spares = read_spares(args.spares) if args.spares else {}
+    absent = [name for name in spares if name not in components]
+    if absent:
+        raise ValueError(f"{len(absent)} spare cells of {args.spares} are not in the DEF: {', '.join(absent[:5])}")
+    outline = fixed_outline(settings)
     checks = Checks()
 
     # Outline and utilization
@@ -245,6 +292,14 @@ def main():
         # A drop-in takes the released outline, so its utilization is a figure.
         print(f"FIGURE utilization_pct {100 * utilization:.1f}")
         check_dropin(checks, design, read_def(args.reference))
+    elif outline:
+        check_outline(checks, design, core, row_height, outline)
+        checks.expect(not settings.get("CORE_UTILIZATION"), "CORE_UTILIZATION is empty, so the flow keeps the outline",
+                      f"CORE_UTILIZATION = {settings.get('CORE_UTILIZATION')}")
+        target = outline[2]
+        checks.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                      f"utilization {100 * utilization:.1f}% of the core",
+                      f"target {100 * target:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}")
     else:
         checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                       f"utilization {100 * utilization:.1f}% of the core",
@@ -374,11 +429,23 @@ def main():
     checks.expect(len(chains) == SCAN_CHAINS, f"{len(chains)} scan chains")
     scan_flops = {name for name, component in components.items() if component[0].startswith("SDF")}
     listed = [flop for flops in chains.values() for _, _, flop in flops]
-    checks.expect(set(listed) == scan_flops and len(listed) == len(set(listed)),
-                  f"every scan flop in exactly one chain ({len(scan_flops)} flops)",
-                  f"{len(scan_flops - set(listed))} left out, {len(listed) - len(set(listed))} twice")
+    if spares:
+        spare_flops = {name for name in scan_flops if name in spares}
+        left_out = sorted(scan_flops - spare_flops - set(listed))
+        chained = sorted(spare_flops & set(listed))
+        twice = len(listed) - len(set(listed))
+        faults = ([f"{len(left_out)} left out ({', '.join(left_out[:5])})"] if left_out else []) \
+            + ([f"{len(chained)} spare flops chained ({', '.join(chained[:5])})"] if chained else []) \
+            + ([f"{twice} twice"] if twice else [])
+        checks.expect(not faults, f"every scan flop in exactly one chain ({len(scan_flops) - len(spare_flops)} flops), "
+                      f"the {len(spare_flops)} spare flops in none ({SPARE_REASON})", ", ".join(faults))
+    else:
+        checks.expect(set(listed) == scan_flops and len(listed) == len(set(listed)),
+                      f"every scan flop in exactly one chain ({len(scan_flops)} flops)",
+                      f"{len(scan_flops - set(listed))} left out, {len(listed) - len(set(listed))} twice")
     plain = [name for name, component in components.items() if component[0].startswith("DFF")
-             and not (component[0].startswith("DFFASRHQN") and name.startswith("u_rst_sync_"))]
+             and not (component[0].startswith("DFFASRHQN") and name.startswith("u_rst_sync_"))
+             and name not in spares]
     checks.expect(not plain, "no flop outside the chains but the reset synchronizers' own",
                   ", ".join(plain[:5]))
     clock_port, source_net = tracers(design)
@@ -424,6 +491,22 @@ def check_dropin(checks, design, reference):
     released = sorted(shape for shape in reference["special"] if shape[0] in ("M8", "M9"))
     checks.expect(straps == released and straps, f"{len(straps)} M8/M9 strap shapes equal the released layout's",
                   f"{len(released)} there")
+
+
+def check_outline(checks, design, core, row_height, outline):
+    """Die equal to DIE_AREA, and rows filling CORE_AREA to within a site and a row."""
+    die_um, core_um, _ = outline
+    dbu = design["dbu"]
+    die = tuple(round(value * dbu) for value in die_um)
+    checks.expect(design["die"] == die, "die equals DIE_AREA",
+                  f"{design['die']} against {die}")
+    target = tuple(round(value * dbu) for value in core_um)
+    site = design["rows"][0][3]
+    inside = contains(target, core)
+    filled = (core[0] - target[0] < site and core[1] - target[1] < row_height
+              and target[2] - core[2] < site and target[3] - core[3] < row_height)
+    checks.expect(inside and filled, "rows fill CORE_AREA to within a site and a row",
+                  f"rows span {core} against {target}")
 
 
 def tracers(design):

@@ -10,6 +10,59 @@ read_kit_lefs $platform
 read_kit_libraries $platform $corner
 read_def $def_file
 
+# Spare cells
+# With SPARE_CELLS, the floorplan's table names them. Their clock pins are
+# tied low, so they are no sinks of the tree and are left out. Every listed
+# name must be in the design.
+proc read_spare_cells {block} {
+  if {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS) eq ""} {
+    return {}
+  }
+  set path $::env(SPARE_CELLS)
+  set listed {}
+  set header 0
+  set line_number 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {!$header} {
+      if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
+        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+      }
+      set header 1
+    } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $listed [lindex $fields 0]]
+              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+      error "$path line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+    } else {
+      dict set listed [lindex $fields 0] $line_number
+    }
+  }
+  close $channel
+  if {[dict size $listed] == 0} {
+    error "$path lists no spare cells"
+  }
+  set spares {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $listed $name]} {
+      dict set spares $name [[$inst getMaster] getName]
+    }
+  }
+  dict for {name line_number} $listed {
+    if {![dict exists $spares $name]} {
+      error "spare cell $name ($path line $line_number) is not in the design"
+    }
+  }
+  return $spares
+}
+
+set spare_cells [read_spare_cells [ord::get_db_block]]
+set spare_reason "spare cell: off the clock tree and outside the scan chains"
+
 # The tree's own delays are reported, so the derates for OCV are taken off.
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -74,9 +127,14 @@ proc groups_of {name master} {
 
 # Arrivals
 set order {}
+set spare_pins 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [get_cells -of_objects $pin]
   set name [get_full_name $inst]
+  if {[dict exists $spare_cells [string map {\\ {}} $name]]} {
+    incr spare_pins
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   set clocks [get_property $pin clocks]
   if {$arrival eq "" || [llength $clocks] != 1} {
@@ -97,6 +155,10 @@ set report [open $::env(CLOCK_REPORT) w]
 foreach channel [list stdout $report] {
   puts $channel "Clock arrival at the sinks, $corner corner, rising edge, no derates"
   puts $channel "Database $def_file, parasitics $parasitics"
+  if {[dict size $spare_cells] > 0} {
+    puts $channel "Spare cells: $spare_pins clock pins of [dict size $spare_cells] listed cells left out\
+      ($spare_reason)"
+  }
   puts $channel [format "%-20s %-5s %6s %9s %9s %9s %9s" group clock sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
   foreach key [lsort -dictionary -index 0 $order] {
     lassign $key group clock

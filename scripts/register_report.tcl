@@ -11,6 +11,62 @@ read_kit_lefs $platform
 read_kit_libraries $platform TT
 read_def $def_file
 
+# Spare cells
+# With SPARE_CELLS, the floorplan's table names them. Their clock pins are
+# tied low and they stay off the chains, so their flops and clock gates are
+# a group of their own, outside the units' counts. Every listed name must be
+# in the design.
+proc read_spare_cells {block} {
+  if {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS) eq ""} {
+    return {}
+  }
+  set path $::env(SPARE_CELLS)
+  set listed {}
+  set header 0
+  set line_number 0
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split $line \t]
+    if {!$header} {
+      if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
+        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+      }
+      set header 1
+    } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $listed [lindex $fields 0]]
+              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+      error "$path line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+    } else {
+      dict set listed [lindex $fields 0] $line_number
+    }
+  }
+  close $channel
+  if {[dict size $listed] == 0} {
+    error "$path lists no spare cells"
+  }
+  set spares {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $listed $name]} {
+      dict set spares $name [[$inst getMaster] getName]
+    }
+  }
+  dict for {name line_number} $listed {
+    if {![dict exists $spares $name]} {
+      error "spare cell $name ($path line $line_number) is not in the design"
+    }
+  }
+  return $spares
+}
+
+set spare_cells [read_spare_cells [ord::get_db_block]]
+set spare_reason "spare cell: off the clock tree and outside the scan chains"
+set spare_flops [dict filter $spare_cells script {name master} {regexp {^(DFF|SDF)} $master}]
+set spare_gates [dict filter $spare_cells value ICG*]
+
 # Reasons
 set reasons {}
 set channel [open $reasons_file]
@@ -103,18 +159,31 @@ proc clock_source {net} {
 
 # Registers
 # The macros count as registers in the timing views and are kept apart.
+# With a spare-cell table, a flop whose clock cannot be traced is a failure
+# that names it, as it may be a spare cell that the table leaves out.
+set failures {}
 set flops {}
+set untraced {}
 foreach inst [all_registers -edge_triggered] {
   set name [get_full_name $inst]
   set master [get_property $inst ref_name]
-  if {$master eq "fakeram_256x64"} {
+  if {$master eq "fakeram_256x64" || [dict exists $spare_cells [string map {\\ {}} $name]]} {
     continue
   }
   set iterm [[sta::sta_to_db_inst $inst] findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "$name ($master) has no connected CLK pin"
   }
-  lassign [clock_source [$iterm getNet]] clock gated
+  if {[catch {clock_source [$iterm getNet]} source]} {
+    if {[dict size $spare_cells] == 0} {
+      error $source
+    }
+    lappend failures "REGISTER REPORT FAIL: flop $name ($master) is not in the spare-cell table, and its clock\
+      trace stops: $source"
+    dict set untraced $name 1
+    continue
+  }
+  lassign $source clock gated
   dict set flops $name [dict create master $master unit [unit_of $name] clock $clock gated $gated]
 }
 if {[dict size $flops] == 0} {
@@ -126,6 +195,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
     set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $spare_cells $name] || [dict exists $untraced $name]} {
+      continue
+    }
     if {![dict exists $flops $name]} {
       error "$name ($master) is not an edge-triggered register in the timing views"
     }
@@ -184,7 +256,6 @@ proc gating_rows {counts} {
 }
 
 # Ungated flops
-set failures {}
 set ungated {}
 dict for {name flop} $flops {
   if {[dict get $flop gated]} {
@@ -318,6 +389,14 @@ foreach channel [list stdout $report] {
     lassign $entry name reason
     puts $channel [format "  %-44s %s" $name [expr {$reason eq "" ? "(no reason)" : $reason}]]
   }
+  if {[dict size $spare_cells] > 0} {
+    puts $channel ""
+    puts $channel "Spare cells, apart from the units ($spare_reason)"
+    puts $channel "  flops [dict size $spare_flops], clock gates [dict size $spare_gates]"
+    foreach name [lsort -dictionary [dict keys [dict merge $spare_flops $spare_gates]]] {
+      puts $channel [format "  %-44s %s" $name [dict get $spare_cells $name]]
+    }
+  }
   if {[llength $unused] > 0} {
     puts $channel ""
     puts $channel "Reasons that match no flop"
@@ -329,9 +408,13 @@ foreach channel [list stdout $report] {
   foreach failure $failures {
     puts $channel $failure
   }
-  if {[llength $failures] == 0} {
+  if {[llength $failures] == 0 && [dict size $spare_cells] == 0} {
     puts $channel "REGISTER REPORT PASS: [dict size $flops] flops, [llength $ungated] ungated and\
       [llength $unchained] off the chains, each with its reason"
+  } elseif {[llength $failures] == 0} {
+    puts $channel "REGISTER REPORT PASS: [dict size $flops] flops, [llength $ungated] ungated and\
+      [llength $unchained] off the chains, each with its reason, and the spare cells apart (flops\
+      [dict size $spare_flops], clock gates [dict size $spare_gates])"
   }
 }
 close $report

@@ -9,6 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_models  # noqa: E402
+from check_floorplan import SPARE_REASON, read_spares  # noqa: E402
 
 CODE_BITS = 9
 CODE_STRIDE = 97
@@ -71,7 +72,7 @@ def expected_state(rows, cycle, chain, position):
     return rows[cycle - position][chain] ^ ((position + 1) & 1)
 
 
-def bench(netlist, chains, out):
+def bench(netlist, chains, out, spares=None):
     out.mkdir(parents=True, exist_ok=True)
     instances = {name: cell for cell, name in cell_models.netlist_instances(netlist)}
     listed = {flop for flops in chains for flop in flops}
@@ -79,6 +80,17 @@ def bench(netlist, chains, out):
     if missing:
         raise SystemExit(f"{len(missing)} listed flops are not in {netlist}, first {missing[0]}")
     unlisted = sorted(name for name, cell in instances.items() if cell.startswith("SDF") and name not in listed)
+    if spares:
+        absent = sorted(name for name in spares if name not in instances)
+        if absent:
+            raise SystemExit(f"{len(absent)} spare cells of the table are not in {netlist}, first {absent[0]}")
+        chained = sorted(name for name in listed if name in spares)
+        if chained:
+            raise SystemExit(f"{len(chained)} spare cells are on the chains, first {chained[0]}")
+        unlisted = [name for name in unlisted if name not in spares]
+        if unlisted:
+            raise SystemExit(f"{len(unlisted)} scan flops of {netlist} are in no chain and not in the spare-cell "
+                             f"table, first {unlisted[0]}")
     if unlisted:
         raise SystemExit(f"{len(unlisted)} scan flops of {netlist} are in no chain, first {unlisted[0]}")
 
@@ -226,12 +238,23 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the scan stitch step")
     parser.add_argument("--simulator", required=True, help="simulator command that takes -f FILE")
     parser.add_argument("--out", required=True, help="folder for the bench and the log")
+    parser.add_argument("--spares", help="spare-cell table of the floorplan, whose flops stay off the chains")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
+    spares = {}
+    if args.spares:
+        try:
+            spares = read_spares(args.spares)
+        except (OSError, ValueError) as error:
+            raise SystemExit(f"spare-cell table: {error}")
     out = Path(args.out)
-    rows, snapshots = bench(args.netlist, chains, out)
+    rows, snapshots = bench(args.netlist, chains, out, spares)
     print(f"Scan flush of {args.netlist}: {len(chains)} chains from {args.chains}, {len(rows)} shift cycles")
+    if spares:
+        spare_flops = [cell for cell, name in cell_models.netlist_instances(args.netlist)
+                       if name in spares and cell.startswith("SDF")]
+        print(f"Spare cells: {len(spare_flops)} flops left out of the chains ({SPARE_REASON})")
 
     log = out / "simulation.log"
     with open(log, "w") as output:

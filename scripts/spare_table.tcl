@@ -1,0 +1,199 @@
+# Spare cells of the routed layout, held to the floorplan's table
+
+if {[info exists ::env(ODB_FILE)]} {
+  read_db $::env(ODB_FILE)
+  set layout $::env(ODB_FILE)
+} else {
+  source [file join [file dirname [info script]] kit_views.tcl]
+  read_kit_lefs $::env(PLATFORM_DIR)
+  read_def $::env(DEF_FILE)
+  set layout $::env(DEF_FILE)
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Floorplan's table
+set table_file $::env(SPARE_CELLS)
+set rows {}
+set header 0
+set line_number 0
+set channel [open $table_file]
+while {[gets $channel line] >= 0} {
+  incr line_number
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  if {!$header} {
+    if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
+      error "$table_file line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+    }
+    set header 1
+  } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $rows [lindex $fields 0]]
+            || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
+    error "$table_file line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+  } else {
+    lassign $fields name master island x y tie_net
+    dict set rows $name [dict create master $master island $island x $x y $y tie_net $tie_net]
+  }
+}
+close $channel
+if {[dict size $rows] == 0} {
+  error "$table_file lists no spare cells"
+}
+
+proc kind_of {master} {
+  switch -regexp -- $master {
+    {^(DFF|SDF)} { return flops }
+    {^ICG} { return "clock gates" }
+    {^BUFx\d+f_} { return "clock buffers" }
+    {^TIE} { return ties }
+  }
+  return gates
+}
+
+# Other pins of a net: instance pins and ports
+proc other_pins {net iterm} {
+  set others [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
+  return [concat $others [$net getBTerms]]
+}
+
+proc is_port {pin} {
+  return [string match *dbBTerm $pin]
+}
+
+proc pin_name {pin} {
+  if {[is_port $pin]} {
+    return "port [$pin getName]"
+  }
+  return "[string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
+}
+
+# Instances
+set failures {}
+set cells {}
+dict for {name row} $rows {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend failures "$name is not in the layout"
+    continue
+  }
+  dict set cells $name $inst
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $row master]} {
+    lappend failures "$name is a $master, the table lists a [dict get $row master]"
+  }
+  set box [$inst getBBox]
+  set x [expr {round([dict get $row x] * $dbu)}]
+  set y [expr {round([dict get $row y] * $dbu)}]
+  if {[$box xMin] != $x || [$box yMin] != $y} {
+    lappend failures [format "%s lies at (%.3f, %.3f) um, the table lists (%.3f, %.3f)" $name \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [dict get $row x] [dict get $row y]]
+  }
+}
+
+# Pins
+# Inputs are tied by a tie cell of the table, outputs are open, and no pin
+# is on a clock net. A tie cell's output reaches spare inputs only.
+set tie_net_of {}
+dict for {name inst} $cells {
+  set tie [expr {[kind_of [[$inst getMaster] getName]] eq "ties"}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend failures "[pin_name $iterm] is on clock net [$net getName]"
+      continue
+    }
+    if {[$iterm isOutputSignal] && $tie} {
+      if {$net eq "NULL"} {
+        lappend failures "tie cell $name drives no net"
+        continue
+      }
+      dict set tie_net_of $name [$net getName]
+      foreach other [other_pins $net $iterm] {
+        if {[is_port $other] || ![$other isInputSignal]
+            || ![dict exists $rows [string map {\\ {}} [[$other getInst] getName]]]} {
+          lappend failures "tie cell $name drives [pin_name $other], which is no spare cell's input"
+        }
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [other_pins $net $iterm]] > 0} {
+        lappend failures "[pin_name $iterm] drives net [$net getName], which has other pins"
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set drivers {}
+      if {$net ne "NULL"} {
+        foreach other [other_pins $net $iterm] {
+          if {[is_port $other] || [$other isOutputSignal]} {
+            lappend drivers $other
+          }
+        }
+      }
+      set driver [lindex $drivers 0]
+      if {[llength $drivers] != 1 || [is_port $driver] || [kind_of [[[$driver getInst] getMaster] getName]] ne "ties"
+          || ![dict exists $rows [string map {\\ {}} [[$driver getInst] getName]]]} {
+        lappend failures "[pin_name $iterm] is not tied by a tie cell of the table"
+        continue
+      }
+      dict set tie_net_of $name [$net getName]
+    }
+  }
+}
+dict for {name inst} $cells {
+  if {![dict exists $tie_net_of $name]} {
+    lappend failures "$name has no pin on a tie net"
+  } elseif {[dict get $tie_net_of $name] ne [dict get $rows $name tie_net]} {
+    lappend failures "$name is tied by [dict get $tie_net_of $name], the table lists [dict get $rows $name tie_net]"
+  }
+}
+
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts "SPARE CELLS FAIL: $failure"
+  }
+  error "[llength $failures] spare cell checks failed"
+}
+
+# Counts by island and kind
+set kinds {flops "clock gates" "clock buffers" gates ties}
+set counts {}
+dict for {name row} $rows {
+  dict incr counts [list [dict get $row island] [kind_of [dict get $row master]]]
+}
+set islands {}
+dict for {name row} $rows {
+  if {[dict get $row island] ni $islands} {
+    lappend islands [dict get $row island]
+  }
+}
+set summaries {}
+foreach island $islands {
+  set parts [lmap kind $kinds {
+    set key [list $island $kind]
+    format "%s %d" $kind [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+  }]
+  lappend summaries "$island: [join $parts {, }]"
+}
+
+# Table of the routed layout
+set output [open $::env(SPARE_TABLE) w]
+set note "Generated by make spare-table (scripts/spare_table.tcl) from the routed layout of halfbeak_l3; do not edit"
+puts $output "# $note"
+foreach summary $summaries {
+  puts $output "# $summary"
+}
+puts $output "name\tmaster\tisland\tx_um\ty_um\ttie_net"
+dict for {name row} $rows {
+  set box [[dict get $cells $name] getBBox]
+  puts $output [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $name [dict get $row master] [dict get $row island] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [dict get $tie_net_of $name]]
+}
+close $output
+
+foreach summary $summaries {
+  puts "Spare island $summary"
+}
+puts "Spare cells of $layout match $table_file: [dict size $rows] cells in [llength $islands] islands"
