@@ -8,18 +8,32 @@ TOP       := halfbeak
 LANES     ?= 4
 NUM_CORES ?= 4
 
-# Speed grade
+# Speed grade and derivative
 # The 1.125 GHz grade builds in build/, and GRADE=fast, the 1.25 GHz grade,
-# in build/fast/, from the same RTL. Each grade has its own constraints,
-# flow settings and sign-off level.
+# in build/fast/, from the same RTL. GRADE=l3 is the three-lane derivative
+# of release 1.3, at the 1.125 GHz grade's clock, in build/l3/: it builds
+# from a copy of release 1.2's source with LANES = 3, in its own outline.
+# Each has its own constraints, flow settings and sign-off level.
 GRADE     ?=
 LEVEL     := $(TOP)$(if $(GRADE),_$(GRADE))
 BUILD     := build$(if $(GRADE),/$(GRADE))
+DROPIN    := $(filter fast,$(GRADE))
+DERIVATIVE := $(filter l3,$(GRADE))
 FLOW_CONFIG   := flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW_SETTINGS := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG))
-ifndef RTL_FILES
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RELEASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+L3_SRC    := build/l3/src
+ifneq ($(DERIVATIVE),)
+LANES     := 3
+RTL_FILES := $(patsubst rtl/%,$(L3_SRC)/rtl/%,$(RELEASE_RTL_FILES))
+DESIGN_FILE := design_l3.json
+SPARE_CELLS := build/l3/flow/results/asap7/$(TOP)/base/spare_cells.tsv
 endif
+ifndef RTL_FILES
+RTL_FILES := $(RELEASE_RTL_FILES)
+endif
+DESIGN_FILE ?= design.json
+SIGNOFF_DESIGN := signoff/$(if $(DERIVATIVE),$(LEVEL),$(TOP))_design.toml
 SDC       ?= constraints/$(LEVEL)_func.sdc
 SDC_FILES  = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
@@ -55,14 +69,16 @@ all: place
 # A stage runs again when the content of its inputs changes, not their
 # dates: each stage depends on a stamp that holds the sums of its inputs
 # and is rewritten only when they differ.
+# Makes that run side by side may test one stamp at once, so each writes
+# its own new copy and moves it over the stamp in one step.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Synthesis
-$(STAMPS)/synth.sum: FORCE
+$(STAMPS)/synth.sum: FORCE $(if $(DERIVATIVE),$(L3_SRC)/applied)
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk,LANES=$(LANES) SDC=$(SDC))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
@@ -78,7 +94,8 @@ synth: $(SYNTH_NETLIST)
 # neighbours from the flow's results folder too.
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl tools/tools.mk \
-  $(if $(GRADE),$(FLOORPLAN_SOURCE) flow/floorplan_dropin.tcl flow/dropin_checks.tcl)
+  $(if $(DROPIN),$(FLOORPLAN_SOURCE) flow/floorplan_dropin.tcl flow/dropin_checks.tcl) \
+  $(if $(DERIVATIVE),flow/floorplan_l3.tcl flow/spare_cells.tcl)
 
 # A speed grade is a drop-in for the released layout: its floorplan is
 # read from the closed layout of the 1.125 GHz grade, which must be built
@@ -95,7 +112,7 @@ $(FLOORPLAN_SOURCE): FORCE
 	tail -1 $(@D)/floorplan_source.log
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMPS)/floorplan.sum: FORCE | $(SYNTH_NETLIST) $(if $(GRADE),$(FLOORPLAN_SOURCE))
+$(STAMPS)/floorplan.sum: FORCE | $(SYNTH_NETLIST) $(if $(DROPIN),$(FLOORPLAN_SOURCE))
 	$(call stamp,$(FLOORPLAN_INPUTS),NUM_CORES=$(NUM_CORES) SDC=$(SDC))
 
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan.sum
@@ -125,16 +142,27 @@ place: $(PLACED_DEF)
 
 # Floorplan and scan targets, held to the placed design
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --lef $(PLATFORM_DIR)/lef \
-  --chains $(SCAN_CHAINS) --settings $(FLOW_SETTINGS) $(if $(GRADE),--reference $(DROPIN_REFERENCE))
+  --chains $(SCAN_CHAINS) $(if $(DROPIN),--reference $(DROPIN_REFERENCE)) $(if $(SPARE_CELLS),--spares $(SPARE_CELLS)) \
+  --settings $(FLOW_SETTINGS)
 
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_FLOORPLAN)
 
 # The check must fail on the bad settings kept with the tests.
+# The derivative's check takes them after its own settings, and must also
+# fail on its spare-cell and utilization cases.
 check-floorplan-fails: $(PLACED_DEF)
+ifeq ($(DERIVATIVE),)
 	status=0; $(CHECK_FLOORPLAN:$(FLOW_CONFIG)=tests/cases/floorplan_routing_layers.mk) || status=$$?; \
 	  test $$status -eq 1
-ifneq ($(GRADE),)
+else
+	mkdir -p $(SPARES_BAD)
+	status=0; $(CHECK_FLOORPLAN) tests/cases/floorplan_routing_layers.mk > $(SPARES_BAD)/routing_layers.log || status=$$?; \
+	  grep FAIL $(SPARES_BAD)/routing_layers.log || true; test $$status -eq 1
+	grep -q "^FAIL MAX_ROUTING_LAYER = M8 lies within M1 to M7" $(SPARES_BAD)/routing_layers.log
+	$(MAKE) check-floorplan-spares-fails check-floorplan-utilization-fails place-spares-fails
+endif
+ifneq ($(DROPIN),)
 	$(MAKE) check-dropin-fails
 endif
 
@@ -184,7 +212,7 @@ early: $(PLACED_DEF)
 
 # Picture of the placed layout for the documents
 $(PICTURE): $(PLACED_DEF) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) SPARE_CELLS=$(SPARE_CELLS) \
 	  openroad -gui -exit flow/picture.tcl
 
 picture: $(PICTURE)
@@ -214,15 +242,17 @@ bench-lanes3:
 # What CI runs on every landing
 # The 1.25 GHz grade follows the 1.125 GHz one through placement, with the
 # released floorplan read from the placed layout of the latter.
-# The release 1.2 testbench runs beside the flows; the patch of each grade
-# is then applied to its placed netlist and proved equal to the new RTL's
+# The release 1.2 testbench and the three-lane derivative run beside the
+# flows, from copies of the source made first; the patch of each grade is
+# then applied to its placed netlist and proved equal to the new RTL's
 # synthesis. The flow's own make runs its stages in order, so each side
 # runs its make with one job.
 ci:
-	$(MAKE) -j2 --output-sync=target ci-release ci-eco-bench
+	$(MAKE) -j1 eco-src l3-src
+	$(MAKE) -j4 --output-sync=target ci-release ci-eco-bench ci-l3-bench ci-l3-flow
 	$(MAKE) -j2 --output-sync=target ci-eco ci-eco-fast
 
-.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast
+.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow
 
 ci-release:
 	$(MAKE) -j1 model-test bench ci-flow
@@ -231,6 +261,16 @@ ci-release:
 ci-eco-bench:
 	$(MAKE) -j1 eco-src eco-bench-lanes3
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
+
+# The three-lane derivative: its source, bench, coverage and mutants, the
+# unit bench of the tile counter, and its flow through global placement
+ci-l3-bench:
+	$(MAKE) -j1 l3-src l3-src-fails count-bench count-bench-fails
+	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(L3_SRC)/rtl COUNT_BENCH_DIR=build/l3/count_bench
+	signoff run signoff/$(TOP)_l3.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_l3
+
+ci-l3-flow:
+	$(MAKE) -j1 ci-flow GRADE=l3
 
 ci-eco:
 	$(MAKE) -j1 eco-ci
@@ -255,7 +295,10 @@ FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 
 # Clock tree
 # Repair and detailed placement of the placed design, then the tree.
-CTS_INPUTS = $(PLACED_DEF) $(SDC_FILES) $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl tools/tools.mk
+# The placed DEF does not carry dont_touch, which the derivative's spare-cell
+# script sets, so that script is an input of the tree's stage too.
+CTS_INPUTS = $(PLACED_DEF) $(SDC_FILES) $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl tools/tools.mk \
+  $(if $(DERIVATIVE),flow/spare_cells.tcl)
 
 $(STAMPS)/cts.sum: FORCE | $(PLACED_DEF)
 	$(call stamp,$(CTS_INPUTS),BACKEND_CORES=$(BACKEND_CORES))
@@ -275,6 +318,20 @@ $(GRT_ODB): $(STAMPS)/grt.sum
 	$(BACKEND_MAKE) do-5_1_grt
 
 grt: $(GRT_ODB)
+
+# Congestion map at global route
+# The picture and the band figures are read before detailed routing.
+CONGESTION_DIR := $(BUILD)/congestion
+
+.PHONY: congestion
+
+congestion: $(GRT_ODB) scripts/congestion_map.tcl
+	mkdir -p $(CONGESTION_DIR)
+	ODB_FILE=$(GRT_ODB) DEF_FILE=$(CONGESTION_DIR)/5_1_grt.def $(PNR_SCRIPT) flow/write_def.tcl > $(CONGESTION_DIR)/def.log 2>&1
+	cd $(CONGESTION_DIR) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=5_1_grt.def \
+	  PICTURE=congestion.png HEATMAP_FILE=heatmap.csv openroad -gui -exit $(abspath scripts/congestion_map.tcl) \
+	  > congestion.log 2>&1 || { tail -20 congestion.log; exit 1; }
+	grep '^Band ' $(CONGESTION_DIR)/congestion.log
 
 # Detailed routing, with filler cells placed ahead of it
 $(STAMPS)/route.sum: FORCE | $(GRT_ODB)
@@ -323,7 +380,7 @@ RECOVERY_HOLD_MARGIN  := 15
 
 $(STAMPS)/recover.sum: FORCE | $(FINAL_GDS)
 	$(call stamp,$(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(SDC_FILES) eco/recover_leakage.tcl scripts/kit_views.tcl \
-	  $(FLOW_SETTINGS) flow/write_def.tcl signoff/$(LEVEL).toml signoff/$(TOP)_design.toml signoff/$(LEVEL)_modes.toml tools/tools.mk,\
+	  $(FLOW_SETTINGS) flow/write_def.tcl signoff/$(LEVEL).toml $(SIGNOFF_DESIGN) signoff/$(LEVEL)_modes.toml tools/tools.mk,\
 	  SETUP=$(RECOVERY_SETUP_MARGIN) HOLD=$(RECOVERY_HOLD_MARGIN) BACKEND_CORES=$(BACKEND_CORES))
 
 $(RECOVERED_GDS): $(STAMPS)/recover.sum
@@ -332,7 +389,7 @@ $(RECOVERED_GDS): $(STAMPS)/recover.sum
 	signoff run signoff/$(LEVEL).toml --only parasitics --out $(RECOVER_DIR)/closed
 	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(FINAL_ODB) SPEF_DIR=$(RECOVER_DIR)/closed/parasitics SDC_DIR=constraints SDC_PREFIX=$(LEVEL) \
 	  SETUP_SLACK_MARGIN=$(RECOVERY_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(RECOVERY_HOLD_MARGIN) \
-	  RECORD_FILE=$(RECOVERY_RECORD) OUTPUT_ODB=$(RECOVERED_RESULTS)/6_1_fill.odb \
+	  RECORD_FILE=$(RECOVERY_RECORD) OUTPUT_ODB=$(RECOVERED_RESULTS)/6_1_fill.odb $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS)) \
 	  $(PNR_SCRIPT) eco/recover_leakage.tcl > $(RECOVER_DIR)/recover.log 2>&1 \
 	  || { tail -20 $(RECOVER_DIR)/recover.log; exit 1; }
 	grep -E '^(Start:|Candidates:|Swapped )' $(RECOVER_DIR)/recover.log
@@ -361,18 +418,48 @@ signoff-release-1.1:
 
 signoff-level: $(FINAL_GDS)
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_ARGS)
-ifneq ($(GRADE),)
+	$(MAKE) level-checks-closed
+	$(MAKE) handoff
+ifneq ($(DROPIN),)
+	$(MAKE) check-abstract check-abstract-fails
+endif
+	signoff run signoff/$(LEVEL)_recovered.toml $(SIGNOFF_ARGS)
+	$(MAKE) level-checks-recovered
+
+# The project's own checks on each routed netlist of a level. A speed grade's
+# placed layout is held to the released floorplan again. The derivative's
+# placed layout is held to its own floorplan settings, both layouts' spare
+# cells to the floorplan's table, and the committed table to the one of the
+# recovered layout; each check that skips the spare cells fails on its bad
+# case, and the worst paths of the closed layout are listed.
+.PHONY: level-checks level-checks-closed level-checks-recovered
+
+level-checks:
+	$(MAKE) level-checks-closed
+	$(MAKE) level-checks-recovered
+
+level-checks-closed:
+ifneq ($(DROPIN)$(DERIVATIVE),)
 	$(MAKE) check-floorplan check-floorplan-fails
 endif
 	$(MAKE) checks CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_DEF=$(RESULTS)/6_final.def \
 	  CHECK_SPEF=$(RESULTS)/6_final.spef CHECKS_DIR=$(BUILD)/checks/closed
-	$(MAKE) handoff
-ifneq ($(GRADE),)
-	$(MAKE) check-abstract check-abstract-fails
+ifneq ($(DERIVATIVE),)
+	$(MAKE) spare-table CHECK_DEF=$(RESULTS)/6_final.def CHECKS_DIR=$(BUILD)/checks/closed
+	$(MAKE) worst-paths SIGNOFF_TIMING=build/signoff/$(LEVEL)/timing CHECKS_DIR=$(BUILD)/checks/closed
 endif
-	signoff run signoff/$(LEVEL)_recovered.toml $(SIGNOFF_ARGS)
+
+level-checks-recovered:
 	$(MAKE) checks CHECK_NETLIST=$(RECOVERED_RESULTS)/6_final.v CHECK_DEF=$(RECOVERED_RESULTS)/6_final.def \
 	  CHECK_SPEF=$(RECOVERED_RESULTS)/6_final.spef CHECKS_DIR=$(BUILD)/checks/recovered
+ifneq ($(DERIVATIVE),)
+	$(MAKE) spare-table spares-fails CHECK_NETLIST=$(RECOVERED_RESULTS)/6_final.v \
+	  CHECK_DEF=$(RECOVERED_RESULTS)/6_final.def CHECKS_DIR=$(BUILD)/checks/recovered
+	cmp $(VIEWS_DIR)/$(LEVEL)_spare_cells.tsv $(BUILD)/checks/recovered/spare_cells_6_final.tsv \
+	  || { echo "the committed spare-cell table differs from the recovered layout's: make views $(if $(GRADE),GRADE=$(GRADE))"; exit 1; }
+	$(MAKE) l3-src-fails count-bench count-bench-fails
+	$(MAKE) count-bench COUNT_BENCH_RTL=$(L3_SRC)/rtl COUNT_BENCH_DIR=build/l3/count_bench
+endif
 
 # Timing and electrical checks only, between layouts
 signoff-timing: $(FINAL_GDS)
@@ -382,7 +469,7 @@ signoff-timing: $(FINAL_GDS)
 ROUTED_PICTURE := doc/$(LEVEL)_routed.png
 
 $(ROUTED_PICTURE): $(FINAL_GDS) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) SPARE_CELLS=$(SPARE_CELLS) \
 	  openroad -gui -exit flow/picture.tcl
 
 picture-routed: $(ROUTED_PICTURE)
@@ -492,6 +579,10 @@ VIEWS_DIR := views$(if $(GRADE),/$(GRADE))
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(VIEWS_DIR)/
+ifneq ($(DERIVATIVE),)
+	$(MAKE) spare-table CHECK_DEF=$(RECOVERED_RESULTS)/6_final.def CHECKS_DIR=$(BUILD)/checks/recovered
+	cp $(BUILD)/checks/recovered/spare_cells_6_final.tsv $(VIEWS_DIR)/$(LEVEL)_spare_cells.tsv
+endif
 
 # A speed grade's abstract must have the released outline and pins.
 RELEASED_LEF := views/$(TOP).lef
@@ -523,7 +614,10 @@ CHECK_DEF      ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(PLACED_DEF))
 CHECK_SPEF     ?= $(if $(filter $(RESULTS)/6_final.def,$(CHECK_DEF)),$(wildcard $(RESULTS)/6_final.spef))
 CHECK_OPENROAD  = PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads $(NUM_CORES)
 CHECK_SYNTH    ?= $(SYNTH_NETLIST)
-CHECK_DESIGN   ?= design.json
+CHECK_DESIGN   ?= $(DESIGN_FILE)
+# The derivative's checks skip the cells of its spare-cell table, by name.
+SPARE_ARG       = $(if $(SPARE_CELLS),--spares $(SPARE_CELLS))
+SPARE_ENV       = $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS))
 
 .PHONY: checks scan-flush scan-flush-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report \
   worst-paths worst-paths-fails register-report register-report-fails hold-buffers hold-buffers-fails
@@ -537,7 +631,7 @@ $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_netlist.tcl scripts/kit_views.tcl
 
 # Scan shift through every chain, against the chain list of the stitch step
 scan-flush: $(CHECK_NETLIST) $(SCAN_CHAINS)
-	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) $(SPARE_ARG) \
 	  --simulator "$(SIMULATE)" --out $(CHECKS_DIR)/scan_flush
 
 # The flush must fail on a chain list with two flops of one chain swapped.
@@ -551,7 +645,7 @@ scan-flush-fails: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	  ($$1 FS $$5) in pair { $$6 = flop[pair[$$1 FS $$5]] } { print }' \
 	  tests/cases/scan_chains_swapped.tsv $(SCAN_CHAINS) $(SCAN_CHAINS) > $(SCAN_FLUSH_BAD)/scan_chains.tsv
 	! cmp -s $(SCAN_CHAINS) $(SCAN_FLUSH_BAD)/scan_chains.tsv
-	status=0; python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_FLUSH_BAD)/scan_chains.tsv \
+	status=0; python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_FLUSH_BAD)/scan_chains.tsv $(SPARE_ARG) \
 	  --simulator "$(SIMULATE)" --out $(SCAN_FLUSH_BAD) > $(SCAN_FLUSH_BAD)/check.log || status=$$?; \
 	  cat $(SCAN_FLUSH_BAD)/check.log; test $$status -eq 1
 	grep -q '^FAIL chain 3 position 200 ' $(SCAN_FLUSH_BAD)/check.log
@@ -575,7 +669,7 @@ reset-xsim-fails: $(CHECK_SYNTH)
 
 # Vt mix of the standard cells
 vt-mix: $(CHECK_NETLIST)
-	python3 scripts/vt_mix.py $(CHECK_NETLIST)
+	python3 scripts/vt_mix.py $(CHECK_NETLIST) $(SPARE_ARG)
 
 vt-mix-fails:
 	mkdir -p $(CHECKS_DIR)
@@ -597,14 +691,14 @@ clock-report: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)
 	for corner in SS FF; do \
 	  report=$(CHECKS_DIR)/clock_$${corner}_$(basename $(notdir $(CHECK_DEF))); \
-	  CORNER=$$corner DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(SDC) CLOCK_REPORT=$$report.txt \
+	  CORNER=$$corner $(SPARE_ENV) DEF_FILE=$(CHECK_DEF) SPEF_FILE=$(CHECK_SPEF) SDC_FILE=$(SDC) CLOCK_REPORT=$$report.txt \
 	    $(CHECK_OPENROAD) scripts/clock_report.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
 	  cat $$report.txt; \
 	done
 
 # Clock gating and scan coverage of every flop, each exception with its reason
 REGISTER_REPORT = $(CHECKS_DIR)/registers_$(basename $(notdir $(CHECK_DEF))).txt
-REGISTER_CHECK  = DEF_FILE=$(CHECK_DEF) SCAN_CHAINS=$(SCAN_CHAINS) $(CHECK_OPENROAD) scripts/register_report.tcl
+REGISTER_CHECK  = $(SPARE_ENV) DEF_FILE=$(CHECK_DEF) SCAN_CHAINS=$(SCAN_CHAINS) $(CHECK_OPENROAD) scripts/register_report.tcl
 
 register-report: $(CHECK_DEF) $(SCAN_CHAINS)
 	mkdir -p $(CHECKS_DIR)
@@ -670,15 +764,18 @@ ECO_PATCH     := eco/tile_count.patch
 ECO_SRC       := build/$(ECO)/src
 ECO_DIR       := $(BUILD)/$(ECO)
 ECO_STAMPS    := $(ECO_DIR)/stamps
-ECO_RTL_FILES  = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_RTL_FILES  = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RELEASE_RTL_FILES))
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 
 .PHONY: eco-src eco-synth
 
-$(ECO_STAMPS)/src.sum: FORCE
-	$(call stamp,$(ECO_PATCH) $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/*.sv)),)
+# The copy serves every grade and the derivative, so its stamp is theirs too.
+ECO_SRC_STAMP := build/$(ECO)/stamps/src.sum
 
-$(ECO_SRC)/applied: $(ECO_STAMPS)/src.sum
+$(ECO_SRC_STAMP): FORCE
+	$(call stamp,$(ECO_PATCH) $(RELEASE_RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/*.sv)),)
+
+$(ECO_SRC)/applied: $(ECO_SRC_STAMP)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -879,9 +976,9 @@ eco-checks: $(ECO_GDS)
 # 1.125 GHz grade's start is built first, as the 1.25 GHz grade takes its
 # floorplan from it, and the copy of the new RTL before both; then the two
 # grades run side by side.
-.PHONY: signoff eco-signoff eco-signoff-grades eco-signoff-1125 eco-signoff-1250
+.PHONY: signoff-release-1.2 eco-signoff eco-signoff-grades eco-signoff-1125 eco-signoff-1250
 
-signoff:
+signoff-release-1.2:
 	$(MAKE) eco-start eco-src GRADE=
 	$(MAKE) eco-src GRADE=fast
 	$(MAKE) -j2 --output-sync=target eco-signoff-grades
@@ -926,3 +1023,216 @@ eco-bench-lanes3: $(ECO_SRC)/applied
 	  if [ "$$(grep -v '^- ' $(ECO_LANES3)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(ECO_LANES3)/$$name.log; \
 	  then echo "PASS $$name"; else echo "FAIL $$name (see $(ECO_LANES3)/$$name.log)"; failed=1; fi; \
 	done < $(ECO_LANES3)/runs.txt; test $$failed -eq 0
+
+# Three-lane derivative of release 1.3
+# Its source is a copy: release 1.1's RTL and testbench with the tile
+# counter's patch, and the top's LANES default set to 3. The copy must
+# differ from release 1.2's source in that default alone.
+L3_STAMPS := build/l3/stamps
+
+.PHONY: l3-src
+
+$(L3_STAMPS)/src.sum: FORCE
+	$(call stamp,$(ECO_PATCH) $(RELEASE_RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.sh tb/models/*.sv)),)
+
+$(L3_SRC)/applied: $(L3_STAMPS)/src.sum $(ECO_SRC)/applied
+	rm -rf $(L3_SRC)
+	mkdir -p $(L3_SRC)
+	cp -r rtl tb $(L3_SRC)/
+	patch -p1 -s -d $(L3_SRC) < $(ECO_PATCH)
+	sed -i 's/^  parameter int LANES = 4$$/  parameter int LANES = 3/' $(L3_SRC)/rtl/$(TOP).sv
+	$(call l3_src_check,$(L3_SRC))
+	touch $@
+
+# $(1) is the copy to hold to release 1.2's source
+define l3_src_check
+	diff -r -x applied $(ECO_SRC) $(1) > $(1).diff || true
+	printf '%s\n' 'diff -r -x applied $(ECO_SRC)/rtl/$(TOP).sv $(1)/rtl/$(TOP).sv' 7c7 \
+	  '<   parameter int LANES = 4' --- '>   parameter int LANES = 3' > $(1).expected
+	cmp -s $(1).diff $(1).expected || { echo "the derivative's source differs from release 1.2's" \
+	  "in more than the LANES default:"; cat $(1).diff; exit 1; }
+endef
+
+l3-src: $(L3_SRC)/applied
+
+# The check must fail on a copy with one more change, here a blank line.
+L3_SRC_BAD := build/l3/src_fails
+
+.PHONY: l3-src-fails l3-src-check
+
+l3-src-check:
+	$(call l3_src_check,$(L3_SRC_CHECK))
+
+l3-src-fails: $(L3_SRC)/applied
+	rm -rf $(L3_SRC_BAD)
+	mkdir -p $(L3_SRC_BAD)
+	cp -r $(L3_SRC) $(L3_SRC_BAD)/src
+	sed -i '1a\\' $(L3_SRC_BAD)/src/rtl/hb_csr.sv
+	status=0; $(MAKE) --no-print-directory l3-src-check L3_SRC_CHECK=$(L3_SRC_BAD)/src > $(L3_SRC_BAD)/check.log 2>&1 \
+	  || status=$$?; \
+	  cat $(L3_SRC_BAD)/check.log; test $$status -ne 0
+	grep -q "in more than the LANES default" $(L3_SRC_BAD)/check.log
+	grep -q '^diff -r -x applied $(ECO_SRC)/rtl/hb_csr.sv' $(L3_SRC_BAD)/check.log
+
+# Unit testbench of TILE_COUNT against the clk cycle of each register
+# access, with both lane counts in every run. The top-level bench cannot
+# see that cycle. It runs on release 1.2's source, and as an extra bench in
+# the derivative's sign-off.
+COUNT_BENCH_RTL   ?= $(ECO_SRC)/rtl
+COUNT_BENCH_DIR   ?= build/eco1/count_bench
+COUNT_BENCH_FILES := tests/tile_count_unit.sv tests/tile_count_tb.sv
+COUNT_BENCH_RUNS  := +seed=1 +seed=2
+
+# $(1) is the build folder, $(2) the RTL folder
+define count_bench_build
+	rm -rf $(1)/obj
+	mkdir -p $(1)
+	$(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tile_count_tb --Mdir $(1)/obj \
+	  -j 4 --build-jobs 4 -o tile_count_tb -v $(KIT_SEQ_MODEL) $(patsubst rtl/%,$(2)/%,$(RELEASE_RTL_FILES)) \
+	  $(COUNT_BENCH_FILES) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: count-bench count-bench-fails
+
+count-bench: $(ECO_SRC)/applied
+	$(call count_bench_build,$(COUNT_BENCH_DIR),$(COUNT_BENCH_RTL))
+	failed=0; for plusargs in $(COUNT_BENCH_RUNS); do \
+	  name=$$(echo "$$plusargs" | tr -d '+'); \
+	  $(COUNT_BENCH_DIR)/obj/tile_count_tb $$plusargs +period_ns=0.889 > $(COUNT_BENCH_DIR)/$$name.log 2>&1 || true; \
+	  if [ "$$(grep -v '^- ' $(COUNT_BENCH_DIR)/$$name.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(COUNT_BENCH_DIR)/$$name.log; \
+	  then echo "PASS $$name"; else echo "FAIL $$name (see $(COUNT_BENCH_DIR)/$$name.log)"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+# The bench must fail on an output stage whose tile pulse is the handshake
+# itself rather than its register, which moves the count a cycle early.
+COUNT_BENCH_BAD := $(COUNT_BENCH_DIR)/early
+
+count-bench-fails: $(ECO_SRC)/applied
+	rm -rf $(COUNT_BENCH_BAD)
+	mkdir -p $(COUNT_BENCH_BAD)/rtl
+	cp $(patsubst rtl/%,$(COUNT_BENCH_RTL)/%,$(RELEASE_RTL_FILES)) $(COUNT_BENCH_BAD)/rtl/
+	sed -e '/^      tile_sent <= 1.b0;$$/d' -e '/^      tile_sent <= out_valid & pix_tready & out_last;$$/d' \
+	  -e 's/^  assign pix_tlast = out_last;$$/&\n  assign tile_sent = out_valid \& pix_tready \& out_last;/' \
+	  $(COUNT_BENCH_RTL)/hb_out_stage.sv > $(COUNT_BENCH_BAD)/rtl/hb_out_stage.sv
+	grep -q '^  assign tile_sent = out_valid & pix_tready & out_last;$$' $(COUNT_BENCH_BAD)/rtl/hb_out_stage.sv
+	! grep -q 'tile_sent <=' $(COUNT_BENCH_BAD)/rtl/hb_out_stage.sv
+	$(call count_bench_build,$(COUNT_BENCH_BAD),$(COUNT_BENCH_BAD)/rtl)
+	$(COUNT_BENCH_BAD)/obj/tile_count_tb +seed=1 +period_ns=0.889 > $(COUNT_BENCH_BAD)/run.log 2>&1 || true
+	grep -v '^- ' $(COUNT_BENCH_BAD)/run.log | tail -n 1 | grep '^BENCH FAIL'
+	for lanes in 4 3; do \
+	  grep -m1 "^BENCH FAIL lanes=$$lanes: TILE_COUNT read .*: the count moves 1 cycle early$$" $(COUNT_BENCH_BAD)/run.log || exit 1; \
+	done
+
+# Spare cells of the derivative
+# The floorplan writes the table of the spare cells; every script that walks
+# flops or clock pins skips exactly its instances. Each such check must still
+# fail on a scan flop that the table leaves out: a copy of the table without
+# its first flop. The table of the routed layout, held to the floorplan's,
+# is committed with the derivative's views.
+SPARES_BAD       := $(BUILD)/checks/spares_fails
+SPARE_TABLE_FILE  = $(CHECKS_DIR)/spare_cells_$(basename $(notdir $(CHECK_DEF))).tsv
+SPARE_TABLE       = PLATFORM_DIR=$(PLATFORM_DIR) SPARE_CELLS=$(SPARE_CELLS) $(CHECK_OPENROAD) scripts/spare_table.tcl
+
+.PHONY: spare-table spare-table-fails spares-fails check-floorplan-utilization-fails check-floorplan-spares-fails \
+  scan-flush-spares-fails register-report-spares-fails
+
+spare-table: $(CHECK_DEF)
+	mkdir -p $(CHECKS_DIR)
+	DEF_FILE=$(CHECK_DEF) SPARE_TABLE=$(SPARE_TABLE_FILE) $(SPARE_TABLE) > $(SPARE_TABLE_FILE:.tsv=.log) 2>&1 \
+	  || { grep -e '^SPARE CELLS' -e '^Error' $(SPARE_TABLE_FILE:.tsv=.log) | head -20; exit 1; }
+	grep -e '^Spare island' -e '^Spare cells of' $(SPARE_TABLE_FILE:.tsv=.log)
+
+# The table check must fail on a table that gives one gate another master.
+spare-table-fails: $(CHECK_DEF)
+	mkdir -p $(SPARES_BAD)
+	awk -F'\t' -v OFS='\t' '!done && $$2 ~ /^NAND2x1_/ { sub(/^NAND2x1_/, "NOR2x1_", $$2); done = 1; print $$1 > "$(SPARES_BAD)/gate" } \
+	  { print }' $(SPARE_CELLS) > $(SPARES_BAD)/table_master.tsv
+	test -s $(SPARES_BAD)/gate
+	status=0; DEF_FILE=$(CHECK_DEF) SPARE_TABLE=$(SPARES_BAD)/table_routed.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPARE_CELLS=$(SPARES_BAD)/table_master.tsv $(CHECK_OPENROAD) scripts/spare_table.tcl > $(SPARES_BAD)/table.log 2>&1 \
+	  || status=$$?; grep '^SPARE CELLS' $(SPARES_BAD)/table.log || true; test $$status -eq 1
+	grep -qx "SPARE CELLS FAIL: $$(cat $(SPARES_BAD)/gate) is a NAND2x1_ASAP7_75t_R, the table lists a NOR2x1_ASAP7_75t_R" \
+	  $(SPARES_BAD)/table.log
+
+$(SPARES_BAD)/spare_cells.tsv: $(SPARE_CELLS)
+	mkdir -p $(@D)
+	awk -F'\t' '!done && $$2 ~ /^SDF/ { done = 1; print $$1 > "$(@D)/flop"; next } { print }' $(SPARE_CELLS) > $@.new
+	test -s $(@D)/flop
+	mv $@.new $@
+
+check-floorplan-spares-fails: $(PLACED_DEF) $(SPARES_BAD)/spare_cells.tsv
+	status=0; $(CHECK_FLOORPLAN:$(SPARE_CELLS)=$(SPARES_BAD)/spare_cells.tsv) > $(SPARES_BAD)/floorplan.log || status=$$?; \
+	  grep FAIL $(SPARES_BAD)/floorplan.log || true; test $$status -eq 1
+	grep -q "^FAIL every scan flop in exactly one chain .*: 1 left out ($$(cat $(SPARES_BAD)/flop))$$" $(SPARES_BAD)/floorplan.log
+	test $$(grep -c '^FAIL' $(SPARES_BAD)/floorplan.log) -eq 1
+
+# The floorplan check must fail on a utilization target that the placed
+# layout misses, here 58% against the 53% that sized the outline.
+check-floorplan-utilization-fails: $(PLACED_DEF)
+	mkdir -p $(SPARES_BAD)
+	status=0; $(CHECK_FLOORPLAN) tests/cases/floorplan_utilization_l3.mk > $(SPARES_BAD)/utilization.log || status=$$?; \
+	  grep FAIL $(SPARES_BAD)/utilization.log || true; test $$status -eq 1
+	grep -q '^FAIL utilization [0-9.]*% of the core: target 58% +-1$$' $(SPARES_BAD)/utilization.log
+	test $$(grep -c '^FAIL' $(SPARES_BAD)/utilization.log) -eq 1
+
+scan-flush-spares-fails: $(CHECK_NETLIST) $(SCAN_CHAINS) $(SPARES_BAD)/spare_cells.tsv
+	status=0; python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	  --spares $(SPARES_BAD)/spare_cells.tsv --simulator "$(SIMULATE)" --out $(SPARES_BAD)/scan_flush \
+	  > $(SPARES_BAD)/scan_flush.log 2>&1 || status=$$?; cat $(SPARES_BAD)/scan_flush.log; test $$status -eq 1
+	grep -q "^1 scan flops of .* are in no chain and not in the spare-cell table, first $$(cat $(SPARES_BAD)/flop)$$" \
+	  $(SPARES_BAD)/scan_flush.log
+
+register-report-spares-fails: $(CHECK_DEF) $(SCAN_CHAINS) $(SPARES_BAD)/spare_cells.tsv
+	status=0; REGISTER_REASONS=scripts/register_reasons.tsv REGISTER_REPORT=$(SPARES_BAD)/registers.txt \
+	  $(REGISTER_CHECK:$(SPARE_CELLS)=$(SPARES_BAD)/spare_cells.tsv) > $(SPARES_BAD)/registers.log 2>&1 || status=$$?; \
+	  grep -e '^REGISTER REPORT' -e '^Error' $(SPARES_BAD)/registers.log || true; test $$status -eq 1
+	grep -q "^REGISTER REPORT FAIL: flop $$(cat $(SPARES_BAD)/flop) (SDF[^ ]*) is not in the spare-cell table" \
+	  $(SPARES_BAD)/registers.log
+
+spares-fails: scan-flush-spares-fails register-report-spares-fails spare-table-fails
+
+# The placement's scan stitch and checks must fail on the same table, run as
+# a variant of the flow: the stitch at the first global placement, where the
+# left-out flop's clock trace ends at its tie cell, and the checks after the
+# second, on the stitched design, where that flop is unclocked and off the
+# chains.
+PLACE_BAD_VARIANT := spares_fails
+PLACE_BAD         := $(FLOW_DIR)/results/asap7/$(TOP)/$(PLACE_BAD_VARIANT)
+PLACE_BAD_MAKE     = $(FLOW_MAKE) FLOW_VARIANT=$(PLACE_BAD_VARIANT) SPARE_CELLS=$(abspath $(SPARES_BAD)/spare_cells.tsv)
+
+.PHONY: place-spares-fails
+
+place-spares-fails: $(PLACED_DEF) $(SPARES_BAD)/spare_cells.tsv
+	rm -rf $(PLACE_BAD) $(FLOW_DIR)/logs/asap7/$(TOP)/$(PLACE_BAD_VARIANT) $(FLOW_DIR)/reports/asap7/$(TOP)/$(PLACE_BAD_VARIANT)
+	mkdir -p $(PLACE_BAD)
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_BAD)/
+	status=0; $(PLACE_BAD_MAKE) do-3_1_place_gp_skip_io > $(SPARES_BAD)/stitch.log 2>&1 || status=$$?; \
+	  grep -e '^Error' -e 'no clock port' $(SPARES_BAD)/stitch.log | head -5 || true; test $$status -ne 0
+	grep -q "Scan flop $$(cat $(SPARES_BAD)/flop) has no clock port" $(SPARES_BAD)/stitch.log
+	cp $(RESULTS)/3_2_place_iop.odb $(PLACE_BAD)/
+	status=0; $(PLACE_BAD_MAKE) do-3_3_place_gp > $(SPARES_BAD)/place_checks.log 2>&1 || status=$$?; \
+	  grep -e '^FAIL' -e 'besides the spare' $(SPARES_BAD)/place_checks.log | head -5 || true; test $$status -ne 0
+	grep -q "^Warning: 1 unclocked register/latch pins besides the spare cells'" $(SPARES_BAD)/place_checks.log
+	grep -q "^FAIL: scan flop $$(cat $(SPARES_BAD)/flop) is not stitched" $(SPARES_BAD)/place_checks.log
+
+# Sign-off of release 1.3
+# Release 1.2's two ECO'd layouts as above, and the derivative's closed and
+# recovered layouts. The derivative's flow, leakage recovery and hand-off
+# views are built beside release 1.2's sign-off; its two sign-off runs then
+# go side by side, and the project's own checks on both layouts follow.
+.PHONY: signoff l3-handoff l3-signoff-closed l3-signoff-recovered l3-signoff-runs
+
+signoff:
+	$(MAKE) -j1 eco-src l3-src
+	$(MAKE) -j2 --output-sync=target signoff-release-1.2 l3-handoff
+	$(MAKE) -j2 --output-sync=target l3-signoff-closed l3-signoff-recovered
+	$(MAKE) level-checks GRADE=l3
+
+l3-handoff:
+	$(MAKE) handoff GRADE=l3
+
+l3-signoff-closed:
+	signoff run signoff/$(TOP)_l3.toml $(SIGNOFF_ARGS)
+
+l3-signoff-recovered:
+	signoff run signoff/$(TOP)_l3_recovered.toml $(SIGNOFF_ARGS)

@@ -12,10 +12,12 @@ if {$::env(VIEW) eq "lef"} {
   # Keep-out
   # The top places the process monitor and thermal sensor in the northeast
   # keep-out, so every layer below M6 is opened over it. Only the power
-  # straps of M6 and above cross it.
-  set keepouts [$block getBlockages]
+  # straps of M6 and above cross it. A soft blockage, such as the
+  # derivative's placement margin beside the keep-out, only steered the
+  # placer and is no part of the abstract.
+  set keepouts [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : $blockage}}]
   if {[llength $keepouts] != 1} {
-    error "expected the keep-out as the one placement blockage, found [llength $keepouts]"
+    error "expected the keep-out as the one hard placement blockage, found [llength $keepouts]"
   }
   set box [[lindex $keepouts 0] getBBox]
   set die [$block getDieArea]
