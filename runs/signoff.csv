@@ -107,6 +107,48 @@ halfbeak_fast_recovered,setup_slack_ns,0.010134
 halfbeak_fast_recovered,synth_cells,26237
 halfbeak_fast_recovered,timed_endpoints,27895
 halfbeak_fast_recovered,wire_length_um,203154
+halfbeak_l3,bench_cycles,51131
+halfbeak_l3,bench_idle_end_ns,119468
+halfbeak_l3,bench_idle_start_ns,117690
+halfbeak_l3,bench_records,2312
+halfbeak_l3,bench_tile_overhead_cycles,24
+halfbeak_l3,bench_tiles,72
+halfbeak_l3,bench_workload_end_ns,117566
+halfbeak_l3,bench_workload_start_ns,72112
+halfbeak_l3,cell_area_um2,4192.61
+halfbeak_l3,core_area_um2,17881.1
+halfbeak_l3,die_area_um2,18175.3
+halfbeak_l3,excepted_endpoints,1018
+halfbeak_l3,exceptions,19
+halfbeak_l3,hold_slack_ns,0.015629
+halfbeak_l3,max_delays_ns,15.889
+halfbeak_l3,period_ns,0.889
+halfbeak_l3,power_mw,52.5453
+halfbeak_l3,setup_slack_ns,0.074728
+halfbeak_l3,synth_cells,20969
+halfbeak_l3,timed_endpoints,23643
+halfbeak_l3,wire_length_um,156537
+halfbeak_l3_recovered,bench_cycles,51131
+halfbeak_l3_recovered,bench_idle_end_ns,119468
+halfbeak_l3_recovered,bench_idle_start_ns,117690
+halfbeak_l3_recovered,bench_records,2312
+halfbeak_l3_recovered,bench_tile_overhead_cycles,24
+halfbeak_l3_recovered,bench_tiles,72
+halfbeak_l3_recovered,bench_workload_end_ns,117566
+halfbeak_l3_recovered,bench_workload_start_ns,72112
+halfbeak_l3_recovered,cell_area_um2,4192.61
+halfbeak_l3_recovered,core_area_um2,17881.1
+halfbeak_l3_recovered,die_area_um2,18175.3
+halfbeak_l3_recovered,excepted_endpoints,1018
+halfbeak_l3_recovered,exceptions,19
+halfbeak_l3_recovered,hold_slack_ns,0.015629
+halfbeak_l3_recovered,max_delays_ns,15.889
+halfbeak_l3_recovered,period_ns,0.889
+halfbeak_l3_recovered,power_mw,52.4963
+halfbeak_l3_recovered,setup_slack_ns,0.011431
+halfbeak_l3_recovered,synth_cells,20969
+halfbeak_l3_recovered,timed_endpoints,23643
+halfbeak_l3_recovered,wire_length_um,156537
 halfbeak_recovered,bench_cycles,37283
 halfbeak_recovered,bench_idle_end_ns,107158
 halfbeak_recovered,bench_idle_start_ns,105380
