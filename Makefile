@@ -979,8 +979,8 @@ eco-checks: $(ECO_GDS)
 .PHONY: signoff-release-1.2 eco-signoff eco-signoff-grades eco-signoff-1125 eco-signoff-1250
 
 signoff-release-1.2:
-	$(MAKE) eco-start eco-src GRADE=
-	$(MAKE) eco-src GRADE=fast
+	$(MAKE) -j1 eco-start eco-src GRADE=
+	$(MAKE) -j1 eco-src GRADE=fast
 	$(MAKE) -j2 --output-sync=target eco-signoff-grades
 
 eco-signoff-grades: eco-signoff-1125 eco-signoff-1250
@@ -1219,17 +1219,19 @@ place-spares-fails: $(PLACED_DEF) $(SPARES_BAD)/spare_cells.tsv
 # Release 1.2's two ECO'd layouts as above, and the derivative's closed and
 # recovered layouts. The derivative's flow, leakage recovery and hand-off
 # views are built beside release 1.2's sign-off; its two sign-off runs then
-# go side by side, and the project's own checks on both layouts follow.
+# go side by side, and the project's own checks on both layouts follow. The
+# flow's own make runs its stages in order, so each side runs its make with
+# one job.
 .PHONY: signoff l3-handoff l3-signoff-closed l3-signoff-recovered l3-signoff-runs
 
 signoff:
 	$(MAKE) -j1 eco-src l3-src
 	$(MAKE) -j2 --output-sync=target signoff-release-1.2 l3-handoff
 	$(MAKE) -j2 --output-sync=target l3-signoff-closed l3-signoff-recovered
-	$(MAKE) level-checks GRADE=l3
+	$(MAKE) -j1 level-checks GRADE=l3
 
 l3-handoff:
-	$(MAKE) handoff GRADE=l3
+	$(MAKE) -j1 handoff GRADE=l3
 
 l3-signoff-closed:
 	signoff run signoff/$(TOP)_l3.toml $(SIGNOFF_ARGS)
