@@ -15,7 +15,8 @@ and final netlists, so each sign-off run covers them. Run r05 is the
 sign-off of the closed layout from a clean checkout, r06 the leakage
 recovery, and r07 the release run of both. Runs r09 and r10 are the
 closure and the recovery of the 1.25 GHz grade, and r11 the release run of
-both grades.
+both grades. Rows 16 to 20 cover the tile-counter ECO (runs r13 to r15),
+and rows 21 to 24 the three-lane derivative (runs r16 to r19).
 
 .. list-table::
    :header-rows: 1
@@ -277,3 +278,92 @@ RTL patch was written.
        views stay as released.
      - ``rebuilt`` of ``halfbeak_eco1``, ``halfbeak_fast_eco1`` (r15) and
        of ``halfbeak_recovered``, ``halfbeak_fast_recovered`` (r15)
+
+Review of the three-lane derivative
+===================================
+
+The plan's section on the three-lane derivative was reviewed against the
+released project (make rules, flow scripts, project checks, sign-off
+configurations and run records), looking for what would stop the build or
+let it pass without holding the plan. Cases were worked by hand from the
+scripts and figures; nothing was run. The plan was corrected for each
+finding before the derivative was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 7 34 34
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - At the first global placement the scan stitcher traces every scan
+       flop's clock pin to a port; a spare flop's tie cell ends the trace
+       and the flow stops ("no clock port"), so CI fails. Skipped there, the
+       floorplan check and scan flush report the spare flops as flops in no
+       chain, and the placement's unclocked-pin check lists their clock
+       pins; the plan said the reset synchronizers stay the only flops
+       outside the chains.
+     - high
+     - Spare flops and clock gates are a second listed exception: every
+       script that walks flops or clock pins (scan stitching, placement
+       checks, floorplan check, scan flush, register report, clock report,
+       Vt mix, leakage recovery) skips exactly the instances of the
+       spare-cell table, by name and with the reason, and fails on a scan
+       flop that the table leaves out.
+     - The derivative's flow through global placement in CI (``make ci``);
+       on a copy of the table without its first flop: the stitch and the
+       placement checks (``make place-spares-fails``), the floorplan check
+       (``make check-floorplan-spares-fails``), scan flush and register
+       report on the recovered netlist (``make spares-fails``). The first
+       stitch without the skip stopped as the review said (r16)
+   * - 22
+     - ``LANES`` = 3 in the copy does not reach synthesis, the equivalence
+       reference or the power run: the make rules pass ``LANES`` (default 4)
+       explicitly, so the copy synthesizes ten macros, about 11,670 um2, a
+       22,354 um2 die against the 19,000 bound; the power workload
+       ``test=workload`` names no run of a bench whose runs carry
+       ``+lanes=3``.
+     - medium
+     - The derivative's build sets ``LANES`` = 3 for synthesis, the
+       equivalence reference and their stamps; its floorplan stops unless
+       it finds exactly eight macros; its configuration's workload names
+       the three-lane run ``test=workload,lanes=3``.
+     - Synthesis of the derivative: 20,977 cells, eight macros (r16);
+       ``bench``, ``power`` and ``ir`` of ``halfbeak_l3`` (r18). The first
+       sign-off run named the workload ``+lanes=3`` and its power and drop
+       checks failed (r16)
+   * - 23
+     - Nothing held the outline once chosen: the floorplan sizes the die
+       from each netlist at 53%, and a netlist 1% larger gives about
+       160.5 x 114.6 um, which passes the 19,000 um2 bound and a 53% check
+       yet moves the outline and every pin after integration took the
+       first.
+     - medium
+     - The first accepted floorplan's die and core are written into the
+       derivative's settings (``DIE_AREA``, ``CORE_AREA``) and kept; later
+       floorplans take them, ``CORE_UTILIZATION`` is empty, and the
+       floorplan check holds the die to them and the placed utilization
+       within one point of 53%.
+     - ``make check-floorplan GRADE=l3`` and its failing case at a 58%
+       target (``make check-floorplan-utilization-fails GRADE=l3``);
+       ``frozen`` outline and pins and ``rebuilt`` abstract of
+       ``halfbeak_l3_recovered`` (r18, r19)
+   * - 24
+     - About 1.5% of 24,000 cells over seven or more islands is some 50
+       cells an island with a few flops and one clock gate; release 1.2's
+       counter needed 216 cells, 34 flops at the register bus block, a
+       clock gate and a BUFx6f (row 17), so it could not be made in metal
+       only.
+     - low
+     - About 2% of the cells: the register bus block's and the output
+       stage's islands hold 40 scan flops, two clock gates, a BUFx6f and
+       150 gates each; the five small islands 4 flops, a clock gate and 24
+       gates each. The integration notes say which changes each island
+       can take.
+     - The spare-cell table of the routed layout
+       (``views/l3/halfbeak_l3_spare_cells.tsv``, ``make spare-table
+       GRADE=l3`` on both routed layouts, failing on a table with one
+       master changed); the integration notes (r18)

@@ -12,7 +12,10 @@ engines, and each is one flat ASAP7 block of 176.904 x 126.360 um with ten
 set of pins and one grid: ``halfbeak``, closed at 1.125 GHz (889 ps at SS),
 and ``halfbeak_fast``, closed at 1.25 GHz (800 ps). Either drops into the
 same place in the chip's floorplan. The sections below describe the
-1.125 GHz grade; Speed grades gives what differs for the other.
+1.125 GHz grade; Speed grades gives what differs for the other. Release
+1.3 adds ``halfbeak_l3``, an engine of three lanes and eight SRAMs in an
+outline of its own, which does not drop into the four-lane engine's place;
+its section gives what differs for it.
 
 Figures marked (r05) come from the whole sign-off of the closed layout. The
 views handed over are written from the same layout after leakage recovery,
@@ -412,6 +415,139 @@ tie cells and kept from repair, and left unconnected to the clock tree so
 that the tree builder is not stopped by them. A patch then reconnects
 spares with new wires only, and the ``[frozen]`` table keeps the base
 layers.
+
+Release 1.3: the three-lane engine
+==================================
+
+``halfbeak_l3`` is the engine with three lanes, hardened as a block of its
+own at 1.125 GHz (889 ps at SS): release 1.2's function, ``TILE_COUNT``
+included, with the same ports, clocks, resets, modes, port budgets and
+test mode as above, in a smaller outline with eight SRAMs. It is signed
+off closed as ``halfbeak_l3`` and recovered as ``halfbeak_l3_recovered``
+(run r18); its views are ``views/l3/``. Only what differs from the
+1.125 GHz four-lane engine is given here.
+
+Outline, pins and keep-out
+--------------------------
+
+The die is 159.516 x 113.940 um (18,175 um2), the core 0.54 um inside it.
+Pin shapes, layers and pitches are those of the four-lane engine, on the
+same sides, and the north edge has none:
+
+=====  =====  ====  ==================  =========================================
+Side   Layer  Pins  Position (um)       Ports
+=====  =====  ====  ==================  =========================================
+West   M4     68    y 45.276 to 69.084  ``edge_tdata[63:0]``, ``edge_tvalid``,
+                                        ``edge_tlast``, ``edge_tuser``,
+                                        ``edge_tready``
+East   M4     67    y 2.604 to 83.004   ``pix_tdata[63:0]``, ``pix_tvalid``,
+                                        ``pix_tlast``, ``pix_tready``
+South  M5     83    x 19.356 to 31.212  ``pclk``, ``presetn``, the APB ports
+South  M5     18    x 78.828 to 82.716  ``scan_en``, ``scan_mode``, ``scan_in[15:0]``
+South  M5     2     x 83.484, 83.916    ``clk``, ``rst_n``
+South  M5     16    x 84.732 to 88.572  ``scan_out[15:0]``
+Top    M9     2                         ``VDD`` (15 straps), ``VSS`` (15 straps)
+=====  =====  ====  ==================  =========================================
+
+The keep-out runs from (127.602, 85.590) um to the die corner, 31.914 x
+28.350 um, with the same placement and routing blockages (M1 to M5) as the
+four-lane engine's, and the abstract leaves every layer below M6 open over
+it. The DEF also holds a soft placement blockage 1 um wider on the west and
+south sides, which only kept the placer off the keep-out's edge; the
+abstract leaves it out. The M8/M9 mesh has the four-lane engine's strap
+width and pitch over the smaller die.
+
+Clocks, budgets and throughput
+------------------------------
+
+========================================  ==============================
+Figure                                    ``halfbeak_l3`` (r18)
+========================================  ==============================
+``clk`` registers, mean (SS / FF)         281 ps / 156 ps, skew 37 / 20 ps
+``clk`` port registers, mean (SS)         268 ps, skew 13 ps
+Macros, mean (SS)                         205 ps
+``pclk`` registers, mean (SS / FF)        79 ps / 45 ps
+Port budgets, ``edge_`` / ``pix_`` / APB  355 ps / 445 ps / 4.5 ns, as specified
+Tile time with ``pix_tready`` high        22E cycles, overhead at most 29 (24 in the bench)
+Setup / hold, closed                      +74.7 / +15.6 ps
+Setup / hold, recovered                   +11.4 / +15.6 ps
+========================================  ==============================
+
+The clock means come from the clock report of the closed layout (the flow's
+extraction, no derates); the recovery swaps no clock cell. An engine of
+three lanes renders a tile in 22E cycles against the four-lane engine's
+16E, so a chip needs 22/16, about 1.38, times as many three-lane engines
+for the same pixel rate.
+
+Power and drop
+--------------
+
+==============================  ================================
+Figure (TT, 0.7 V)              ``halfbeak_l3`` (r18)
+==============================  ================================
+Workload window                 45.5 us at 889 ps
+Power from the models           36.5 mW
+Charged to the drop check       52.5 mW (2 mW more per SRAM)
+Supply current                  52 mA, 75 mA charged
+Drop ``VDD`` / ``VSS``          1.07% (7.5 mV) / 1.04% (7.3 mV)
+Left for the chip               1.93% / 1.96%
+Leakage, macros included        1.0357 mW recovered (goal 1.038 mW)
+==============================  ================================
+
+The drop is taken as for the four-lane engine, with the supply ideal on
+the M9 straps and every SRAM at 2 mW or more; the chip's grid must keep its
+own share within what the table leaves of the 3%.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The layout carries seven islands of spare cells, 531 cells and 117 tie
+cells in all, listed by name, master, island, place and tie net in
+``views/l3/halfbeak_l3_spare_cells.tsv`` (generated from the routed,
+recovered layout, ``make views GRADE=l3``). Every input is tied low by a
+``TIELOx1`` of its island, at most 12 pins a tie; outputs are open; the
+gates, ties and tie nets are dont_touch; the spare flops and clock gates
+are off the clock tree and outside the scan chains, with their clock pins
+tied. All are RVT and stay so after recovery.
+
+=============  ===============  =====  =====  ======  =====  ====================================
+Island         Centre (um)      Flops  ICGs   BUFx6f  Gates  Gates by function
+=============  ===============  =====  =====  ======  =====  ====================================
+``csr``        (25.3, 32.3)     40     2      1       150    INV 26, BUF 18, NAND2 16, NOR2 16,
+``out_stage``  (146.6, 42.8)    40     2      1       150    AND2 16, OR2 14, AO21 12, AO22 14,
+                                                             AOI22 8, XOR2 6, XNOR2 4 (each)
+``edge_in``    (8.9, 57.2)      4      1      0       24     INV 4, BUF 3, NAND2 3, NOR2 3,
+``sequencer``  (29.3, 57.2)     4      1      0       24     AND2 2, OR2 2, AO21 2, AO22 2,
+``lane0``      (55.0, 47.1)     4      1      0       24     AOI22 1, XOR2 2 (each)
+``lane1``      (112.4, 47.1)    4      1      0       24
+``lane2``      (56.0, 92.3)     4      1      0       24
+=============  ===============  =====  =====  ======  =====  ====================================
+
+A metal-only change takes its new logic from the islands nearest the logic
+it changes, synthesized from the new RTL and mapped onto the functions
+above (the kit has no MUX2: a select is an AO22 with an inverter). Each
+spare's used inputs are taken off their tie net and wired, a spare flop's
+clock pin goes to the nearest leaf of its clock, through a spare clock
+gate where the new registers need one and through the island's BUFx6f
+where a gate drives more than about ten clock pins, and its scan pins join
+the nearest chain, whose table then changes; the spare flops have no
+asynchronous reset, so a reset is a synchronous term. Only wires and vias
+change, the cells, the clock tree and every other wire stay, and the
+change is timed and signed off again: no hold buffer can be added except
+from the islands.
+
+What an island can take:
+
+- ``csr`` and ``out_stage``: a register of up to 40 bits behind one or two
+  new clock gates, with a write decode and a read select of about 30 bits
+  (AO22, AOI22 and AND2/OR2 pairs), or a counter of up to 10 bits (one
+  XOR2 or XNOR2 a bit); a change the size of release 1.2's counter by its
+  flops, clock gates and clock buffer. Release 1.2's counter patch, as
+  synthesized, used 178 gates whose mix (31 AO32, 32 AO21, 36 INV) one
+  island does not hold; it would need the gates of both large islands, or
+  a synthesis held to the islands' functions.
+- ``edge_in``, ``sequencer`` and each lane: a fix of a few gates in a
+  condition or an enable, or a state of up to four bits behind one gate.
 
 Estimates
 =========

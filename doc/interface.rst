@@ -454,6 +454,27 @@ overhead counts from the later of its render start and the previous tile's
 last beat, since its beats must follow those. The overhead is at most 29
 cycles for every tile, empty or not.
 
+Three-lane engine
+=================
+
+Release 1.3 adds ``halfbeak_l3``, the engine built with three lanes as a
+block of its own. Its ports, clocks, modes, port budgets, register map,
+reset values and test mode are those above; what software and the chip
+see differently is this:
+
+- ``CONFIG.LANES`` reads 3;
+- a table write still writes its word in every lane, now three;
+  ``TABLE_RDATA_LO`` with ``LANE`` = 3 gets ``apb_pslverr`` and read
+  data 0;
+- with ``pix_tready`` high a tile of E records takes 22E cycles of
+  rendering, 16 (22) for an empty tile's issue time as above, and the
+  overhead beyond 22E is at most 29 cycles; the engine sends the same
+  pixels, four to a beat;
+- ``TILE_COUNT`` counts as in the four-lane engine;
+- the 16 scan chains are shorter, and the chain list is written with its
+  layout; the spare cells of its layout are in no chain (the integration
+  notes list them).
+
 Test mode
 =========
 

@@ -615,3 +615,167 @@ registers joined three chains of each grade, which now hold at most 467
 flops. Setup at SS is +3.2 ps and +10.1 ps, hold +16.7 ps and +12.6 ps,
 and leakage at TT 1.2950 and 1.2957 mW against goals of 1.298 and
 1.300 mW, with the Vt mix at 0.2% and 0.3% SLVT.
+
+Three-lane derivative (release 1.3)
+===================================
+
+Some inspectors need fewer engines' worth of throughput than others, and
+the specification already accepts three lanes (eight macros, 22E cycles per
+tile). The derivative, ``halfbeak_l3``, is that engine hardened as a block
+of its own: release 1.2's function, ``TILE_COUNT`` included, with the same
+ports, clocks, modes and port budgets, at 1.125 GHz (889 ps at SS), in its
+own, smaller outline. It is also the first base layout built for later
+metal-only changes, so it carries spare cells from its floorplan on.
+
+Source
+------
+
+``rtl/`` and ``tb/`` stay release 1.1's and ``eco/tile_count.patch`` as
+released, so make builds the derivative's source as a copy in
+``build/l3/src/`` (``make l3-src``): release 1.1's RTL and testbench, the
+tile counter's patch, and the top's ``LANES`` default set to 3. The step
+stops with a message when the copy differs from release 1.2's source in
+anything but that default (``make l3-src-fails`` shows it on a copy with
+one blank line more). ``GRADE=l3`` builds from the copy with ``LANES`` = 3
+for synthesis, the equivalence reference and their stamps, and its
+floorplan stops unless it finds exactly eight macros. Its design file,
+``design_l3.json``, runs every bench entry with ``+lanes=3``, and its
+sign-off configuration's power workload is that three-lane run.
+
+Size
+----
+
+The plan's estimate was about 21,000 cells after synthesis and about
+9,500 um2 as the netlist enters placement, scan flops and the eight macros
+(5,618 um2) in. The first synthesis gave 20,977 cells, 5,598 of them
+registers, and 8,933.6 um2; with its flops at their scan twins' area it
+enters placement at about 9,460 um2 (run r16). The estimate stands, and
+nothing was padded or cut. Placed, with the clock tree, the hold buffers
+and the spare cells, the closed layout has 24,813 cells besides taps, fill
+and macros (run r18), against the specification's bound of 50,000.
+
+Outline
+-------
+
+The release 1.0 rules, applied to the derivative's own netlist: 53%
+utilization as the placer counts it, width 1.4 times height, 0.54 um from
+core to die edge. The first accepted floorplan sized the die to
+159.516 x 113.940 um (18,175 um2, against the bound of 19,000), snapped to
+the row and site grid, and its die and core were written into
+``flow/config_l3.mk`` as ``DIE_AREA`` and ``CORE_AREA``, with
+``CORE_UTILIZATION`` empty. Later floorplans take these, so the outline,
+rows, keep-out and pin places no longer follow the netlist, and utilization
+at placement is a figure: 53.4%, which the floorplan check holds within one
+point of 53%. The keep-out is the northeast 20% of the width by 25% of the
+height, 31.914 x 28.350 um from (127.602, 85.590) um, with the four-lane
+engine's blockages: a hard placement blockage and routing blockages on M1
+to M5. A soft placement blockage 1 um wider on its west and south sides
+keeps the global placer from pushing cells to its edge, where legalization
+had put two output-stage cells 0.07 um inside it (run r16).
+
+Floorplan
+---------
+
+The die is split by data flow, as the four-lane engine's. The west strip
+holds the record input, both edge buffers and the sequencer: the edge
+buffers sit flush at the southwest (R180) and northwest (MY) corners,
+pins facing east, with the ``edge_`` pins on the west edge between them.
+Along the south edge from the west come the register bus pins, lane 0's
+macro pair (x 33.264 um), the scan, ``clk`` and ``rst_n`` pins, lane 1's
+pair (x 90.720 um), and the east strip of 24.8 um, below the keep-out,
+for the output stage next to the ``pix_`` pins. Lane 2's pair sits on the
+north edge (x 61.992 um), halfway between lanes 0 and 1, so that its
+results have no further to go to the output stage than lane 0's, and the
+north half west and east of it takes its geometry and interpolation
+logic. In each pair the even macro is the western one and both face a
+10 um channel between them (R180 and MX on the south edge, MY and R0 on
+the north). The middle band between the macro rows is 28 um high, against
+42 um in the four-lane die; the broadcast runs east along it with its one
+register stage. ``flow/floorplan_l3.tcl`` finds every macro by query and
+places it from these rules.
+
+Grid, clock tree and scan
+-------------------------
+
+The grid is the four-lane engine's over the smaller die: M1 and M2 rails,
+M5 straps over the rows and across the macros' M4 supply pins, M6 and M7
+straps, and the M8/M9 mesh whose M9 straps are the supply pins. It is
+sized for eight SRAMs at 2 mW or more each, within 3% static drop per
+rail. The clock tree is built with the four-lane engine's settings (LVT
+buffers, wires estimated at M5, the macros' gates tapped early), and the
+scan enable tree is repaired for slew 20% under the limit, as in the
+1.25 GHz grade. The 16 chains are ordered by clock gate from the first
+layout on, as the 1.25 GHz grade's,
+15 of 367 or 368 ``clk`` flops and one of 83 ``pclk`` flops; the reset
+synchronizers' first pairs and the spare flops are the only flops outside
+them.
+
+Spare cells
+-----------
+
+Seven islands, placed by ``flow/spare_cells.tcl`` after the power grid on
+free row sites beside the units that a change is likely to touch: the
+register bus block (25.3, 32.3 um), the output stage (146.6, 42.8 um), the
+record input, the sequencer and each lane. The register bus block's and
+the output stage's islands each hold 40 scan flops, two clock gates, a
+BUFx6f clock buffer and 150 gates, enough for a change as large as release
+1.2's counter; the five others 4 scan flops, a clock gate and 24 gates.
+The gates are RVT inverters, buffers, NAND2, NOR2, AND2, OR2, AO21, AO22,
+AOI22, XOR2 and XNOR2; the kit has no MUX2, so a multiplexer is an AO22
+with an inverter. Together 531 cells and 117 tie cells, about 2% of the
+placed cells. Every input is tied to a TIELO cell of the island, at most
+12 pins a tie, flops and clock gates on ties of their own, and outputs
+are open. Gates, tie cells and tie nets are dont_touch, which keeps them
+from repair, resizing, buffer removal and the layout tool's tie repair;
+the flops and clock gates stay free, since the tree builder stops on a
+dont_touch flop, and nothing times them. The leakage recovery leaves
+every listed cell as it is. The spare flops and clock gates are off the
+clock tree, so they cost no clock power and neither load nor skew it, and
+are therefore outside the chains: every script that walks flops or clock
+pins skips exactly the cells of the floorplan's spare-cell table, by name
+and with that reason, and fails on a flop that the table leaves out
+(review row 21). The table of the routed layout is committed as
+``views/l3/halfbeak_l3_spare_cells.tsv``, and the placed picture
+``doc/halfbeak_l3_placed.png`` marks the islands in green.
+
+Budget
+------
+
+The derivative's paths are release 1.0's with one lane fewer on the
+broadcast and a shorter die. One stage is new to layout: with three lanes
+the output stage packs pixels into beats through a select by pass in front
+of ``o4_beat``, which no released layout had timed. The risks were the
+28 um middle band, where broadcast, result wires and lane logic meet, and
+lane 2's distance to the output stage. After global placement the worst
+``clk`` estimate was +67.7 ps (lane 2's accumulator), with ``o4_beat`` at
++82.7 ps. At global route the middle band's mean congestion was 57.6%
+(peak 97.1% at the channel mouths), against 55.3% in the four-lane
+1.25 GHz layout, with no overflow; it routed with no violation (run r18,
+``doc/halfbeak_l3_congestion.png``).
+
+After routing the worst ``func`` setup path at SS is lane 0's accumulator
+loop from ``p4_clear`` (+74.7 ps), and the three-lane beat packing in front
+of ``o4_beat`` has +92.3 ps (``o4_beat[24]``), against release 1.0's worst
+of +105.4 ps (``o2_sum``) and +115.0 ps at ``o4_beat[41]`` (run r05);
+``o2_sum`` has +91.5 ps here. The accumulator path is a 24-bit ripple of
+full adders behind the ``p4_clear`` select, launched from the
+interpolation gate's branch of the tree, which has two buffers more than
+the accumulate gate's: the launch clock arrives 45 ps after the capture
+clock, more than the 14.5 ps that the path lost from placement (+89.2 ps,
+ideal clocks) to routing, which repair made up in part; it comes from the
+tree, not from the die's size. No path misses or comes near the
+recovery's 10 ps margin at closure, so none was changed; the skew between
+a lane's gated branches is the first place to look if a later change
+needs slack there.
+
+Figures
+-------
+
+Run r18 signed off both layouts. Setup at SS is +74.7 ps closed and
++11.4 ps recovered, hold +15.6 ps in both; the recovery swapped 1,354 of
+1,536 low-Vt logic cells, and the recovered layout leaks 1.0357 mW at TT
+with the macros (goal 1.038 mW; 1.0406 mW closed), with SLVT at 0.1% and
+RVT at 97.8% of the standard cells (97.7% without the 648 spare and tie
+cells, which are all RVT). The drop is 1.07% on ``VDD`` and 1.04% on
+``VSS`` with 52.5 mW charged at TT, and the bench's tile overhead is 24
+cycles against 22E.

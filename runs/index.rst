@@ -5,7 +5,9 @@ Runs
 One row for each run that decided something. Slacks are in ps, the worst
 setup at SS and the worst hold of every corner and mode, against the
 grade's period (889 ps, or 800 ps for the 1.25 GHz grade in runs r08 to
-r10 and for the second figure of runs r12 to r15) with 27 ps setup
+r10 and for the second figure of runs r12 to r15; runs r16 to r18 are the
+three-lane derivative at 889 ps, and give the closed and the recovered
+layout's figures where there are two) with 27 ps setup
 uncertainty and 5% derates. Overflow is the global
 router's count of edges short of tracks, and DRC the router's and the
 kit's deck's markers. Area is the netlist's cell and macro area in um2. A
@@ -149,6 +151,40 @@ typical-only view and are estimates.
      - 0
      - 0
      - as r14
+   * - r16
+     - three-lane derivative: synthesis, outline, first layout, whole
+       sign-off (power and drop failed on the workload's name)
+     - +87.0
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 8,934 at synthesis (20,977 cells, 5,618 macros)
+   * - r17
+     - three-lane derivative, second layout; spare ties moved by repair
+     - +92.3
+     - 0
+     - +18.2
+     - 0
+     - -
+     - as r16
+   * - r18
+     - three-lane derivative, closed and recovered, whole sign-off (PASS)
+     - +74.7, +11.4
+     - 0
+     - +15.6, +15.6
+     - 0
+     - 0
+     - 9,810 (4,193 cells, 5,618 macros)
+   * - r19
+     - release run of release 1.3: the derivative's two layouts and
+       release 1.2's two, from a clean checkout
+     - see r18, r14
+     - 0
+     - see r18, r14
+     - 0
+     - 0
+     - as r18, r14
 
 Records:
 
@@ -185,3 +221,13 @@ Records:
   project's own checks
 - ``r15_release.rst``: the release run of release 1.2, both ECO'd layouts
   under the release bars
+- ``r16_l3_first_layout.rst``: the three-lane derivative's first
+  synthesis against the plan's estimate, its outline, the first stitch
+  that stopped on a spare flop, the keep-out margin, the congestion bands
+  and the first whole sign-off
+- ``r17_l3_layouts.rst``: the second layout, and the spare flops' tie
+  cells that repair moved until they were kept
+- ``r18_l3_signoff.rst``: sign-off of the derivative's closed and recovered
+  layouts, its figures, clocks, worst paths beside the placed design and
+  release 1.0's, mutants and the project's own checks
+- ``r19_release.rst``: the release run of release 1.3
