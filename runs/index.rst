@@ -178,13 +178,13 @@ typical-only view and are estimates.
      - 9,810 (4,193 cells, 5,618 macros)
    * - r19
      - release run of release 1.3: the derivative's two layouts and
-       release 1.2's two, from a clean checkout
-     - see r18, r14
+       release 1.2's two, from a clean checkout (PASS)
+     - +74.7, +11.4; +3.2, +10.1
      - 0
-     - see r18, r14
+     - +15.6, +15.6; +16.7, +12.6
      - 0
      - 0
-     - as r18, r14
+     - as r18 and r14
 
 Records:
 
