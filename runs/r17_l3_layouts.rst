@@ -32,7 +32,8 @@ served:
 460 pins failed so, on the flops and clock gates of every island. Every
 input was still tied low, but by tie cells that the table does not list,
 placed by the repair wherever it chose, so that a later change could not
-take the table at its word (``tools/logs/laypnr_spare_tie_repair.log``).
+take the table at its word (a log excerpt is kept with the tools' notes,
+``tools/README.rst``).
 
 Fix
 ===
