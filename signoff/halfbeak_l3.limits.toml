@@ -75,10 +75,10 @@ load_ff = 5
 figure = "bench_tile_overhead_cycles"
 max = 29
 
-# Outline: 53% utilization of the derivative's own netlist, width 1.4 x
-# height, estimated at about 159.8 x 114.2 um (18,250 um2); the bound leaves
-# about 4% for the estimate, and the project's floorplan check holds the
-# 53% and the aspect ratio on the actual netlist
+# Outline: 53% utilization of the derivative's first accepted netlist,
+# width 1.4 x height, 159.516 x 113.940 um (18,175.25 um2), exactly; it was
+# held to at most 19,000 um2 until release 1.3 fixed it
 [[goal]]
 figure = "die_area_um2"
-max = 19000
+min = 18175
+max = 18176
