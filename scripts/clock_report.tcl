@@ -11,16 +11,18 @@ read_kit_libraries $platform $corner
 read_def $def_file
 
 # Spare cells
-# With SPARE_CELLS, the floorplan's table names them. Their clock pins are
-# tied low, so they are no sinks of the tree and are left out. Every listed
-# name must be in the design.
+# With SPARE_CELLS, the floorplan's table names them, or the routed table
+# with a state column. Free ones have their clock pins tied low, so they
+# are no sinks of the tree and are left out. Used flops and clock gates are
+# sinks of their own group. Every listed name must be in the design.
 proc read_spare_cells {block} {
   if {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS) eq ""} {
-    return {}
+    return {{} {}}
   }
   set path $::env(SPARE_CELLS)
+  set columns "name\tmaster\tisland\tx_um\ty_um\ttie_net"
   set listed {}
-  set header 0
+  set header ""
   set line_number 0
   set channel [open $path]
   while {[gets $channel line] >= 0} {
@@ -29,38 +31,48 @@ proc read_spare_cells {block} {
       continue
     }
     set fields [split $line \t]
-    if {!$header} {
-      if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
-        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+    if {$header eq ""} {
+      if {$line ne $columns && $line ne "$columns\tstate"} {
+        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net\
+          and an optional state"
       }
-      set header 1
-    } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $listed [lindex $fields 0]]
-              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
-      error "$path line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+      set header $line
+    } elseif {[llength $fields] != [llength [split $header \t]] || "" in $fields
+              || [dict exists $listed [lindex $fields 0]]
+              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]
+              || ([llength $fields] == 7 && [lindex $fields 6] ni {used free})} {
+      error "$path line $line_number: expected a new instance name, master, island, x and y in um, tie net\
+        and, where the header has it, used or free"
     } else {
-      dict set listed [lindex $fields 0] $line_number
+      set state [expr {[llength $fields] == 7 ? [lindex $fields 6] : "free"}]
+      dict set listed [lindex $fields 0] [list $line_number $state]
     }
   }
   close $channel
   if {[dict size $listed] == 0} {
     error "$path lists no spare cells"
   }
-  set spares {}
+  set free {}
+  set used {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $listed $name]} {
-      dict set spares $name [[$inst getMaster] getName]
+      if {[lindex [dict get $listed $name] 1] eq "used"} {
+        dict set used $name [[$inst getMaster] getName]
+      } else {
+        dict set free $name [[$inst getMaster] getName]
+      }
     }
   }
-  dict for {name line_number} $listed {
-    if {![dict exists $spares $name]} {
-      error "spare cell $name ($path line $line_number) is not in the design"
+  dict for {name entry} $listed {
+    if {![dict exists $free $name] && ![dict exists $used $name]} {
+      error "spare cell $name ($path line [lindex $entry 0]) is not in the design"
     }
   }
-  return $spares
+  return [list $free $used]
 }
 
-set spare_cells [read_spare_cells [ord::get_db_block]]
+lassign [read_spare_cells [ord::get_db_block]] spare_cells used_spares
 set spare_reason "spare cell: off the clock tree and outside the scan chains"
 
 # The tree's own delays are reported, so the derates for OCV are taken off.
@@ -126,27 +138,51 @@ proc groups_of {name master} {
 }
 
 # Arrivals
-set order {}
-set spare_pins 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set inst [get_cells -of_objects $pin]
-  set name [get_full_name $inst]
-  if {[dict exists $spare_cells [string map {\\ {}} $name]]} {
-    incr spare_pins
-    continue
-  }
+# Used spare flops are kept out of the units' groups, and are measured
+# against all registers in a group that holds both.
+proc add_arrival {pin groups} {
+  global order arrivals
   set arrival [get_property $pin arrival_max_rise]
   set clocks [get_property $pin clocks]
   if {$arrival eq "" || [llength $clocks] != 1} {
     error "[get_full_name $pin] has no single propagated clock"
   }
   set clock [get_name [lindex $clocks 0]]
-  foreach group [groups_of $name [get_property $inst ref_name]] {
+  foreach group $groups {
     set key [list $group $clock]
     if {![info exists arrivals($key)]} {
       lappend order $key
     }
     lappend arrivals($key) $arrival
+  }
+}
+
+set order {}
+set spare_pins 0
+set used_flops 0
+set together [expr {[dict size $used_spares] > 0 ? [list "all with used spares"] : {}}]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [get_cells -of_objects $pin]
+  set name [get_full_name $inst]
+  set bare [string map {\\ {}} $name]
+  if {[dict exists $spare_cells $bare]} {
+    incr spare_pins
+    continue
+  }
+  if {[dict exists $used_spares $bare]} {
+    add_arrival $pin [concat [list "used spares"] $together]
+    incr used_flops
+    continue
+  }
+  set groups [groups_of $name [get_property $inst ref_name]]
+  add_arrival $pin [expr {"all registers" in $groups ? [concat $groups $together] : $groups}]
+}
+
+set used_gates 0
+dict for {name master} $used_spares {
+  if {[string match ICG* $master]} {
+    add_arrival [get_pins $name/CLK] {"used spare gates"}
+    incr used_gates
   }
 }
 
@@ -158,6 +194,10 @@ foreach channel [list stdout $report] {
   if {[dict size $spare_cells] > 0} {
     puts $channel "Spare cells: $spare_pins clock pins of [dict size $spare_cells] listed cells left out\
       ($spare_reason)"
+  }
+  if {[dict size $used_spares] > 0} {
+    puts $channel "Used spare cells: $used_flops flops and $used_gates clock gates of [dict size $used_spares]\
+      used cells, apart from the units"
   }
   puts $channel [format "%-20s %-5s %6s %9s %9s %9s %9s" group clock sinks "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
   foreach key [lsort -dictionary -index 0 $order] {

@@ -12,17 +12,19 @@ read_kit_libraries $platform TT
 read_def $def_file
 
 # Spare cells
-# With SPARE_CELLS, the floorplan's table names them. Their clock pins are
-# tied low and they stay off the chains, so their flops and clock gates are
-# a group of their own, outside the units' counts. Every listed name must be
-# in the design.
+# With SPARE_CELLS, the floorplan's table names them, or the routed table
+# with a state column. Free ones have their clock pins tied low and stay off
+# the chains, so their flops and clock gates are a group of their own,
+# outside the units' counts. Used flops are registers like any other, in a
+# unit of their own. Every listed name must be in the design.
 proc read_spare_cells {block} {
   if {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS) eq ""} {
-    return {}
+    return {{} {}}
   }
   set path $::env(SPARE_CELLS)
+  set columns "name\tmaster\tisland\tx_um\ty_um\ttie_net"
   set listed {}
-  set header 0
+  set header ""
   set line_number 0
   set channel [open $path]
   while {[gets $channel line] >= 0} {
@@ -31,41 +33,53 @@ proc read_spare_cells {block} {
       continue
     }
     set fields [split $line \t]
-    if {!$header} {
-      if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
-        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+    if {$header eq ""} {
+      if {$line ne $columns && $line ne "$columns\tstate"} {
+        error "$path line $line_number: expected the header name, master, island, x_um, y_um, tie_net\
+          and an optional state"
       }
-      set header 1
-    } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $listed [lindex $fields 0]]
-              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
-      error "$path line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+      set header $line
+    } elseif {[llength $fields] != [llength [split $header \t]] || "" in $fields
+              || [dict exists $listed [lindex $fields 0]]
+              || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]
+              || ([llength $fields] == 7 && [lindex $fields 6] ni {used free})} {
+      error "$path line $line_number: expected a new instance name, master, island, x and y in um, tie net\
+        and, where the header has it, used or free"
     } else {
-      dict set listed [lindex $fields 0] $line_number
+      set state [expr {[llength $fields] == 7 ? [lindex $fields 6] : "free"}]
+      dict set listed [lindex $fields 0] [list $line_number $state]
     }
   }
   close $channel
   if {[dict size $listed] == 0} {
     error "$path lists no spare cells"
   }
-  set spares {}
+  set free {}
+  set used {}
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[dict exists $listed $name]} {
-      dict set spares $name [[$inst getMaster] getName]
+      if {[lindex [dict get $listed $name] 1] eq "used"} {
+        dict set used $name [[$inst getMaster] getName]
+      } else {
+        dict set free $name [[$inst getMaster] getName]
+      }
     }
   }
-  dict for {name line_number} $listed {
-    if {![dict exists $spares $name]} {
-      error "spare cell $name ($path line $line_number) is not in the design"
+  dict for {name entry} $listed {
+    if {![dict exists $free $name] && ![dict exists $used $name]} {
+      error "spare cell $name ($path line [lindex $entry 0]) is not in the design"
     }
   }
-  return $spares
+  return [list $free $used]
 }
 
-set spare_cells [read_spare_cells [ord::get_db_block]]
+lassign [read_spare_cells [ord::get_db_block]] spare_cells used_spares
 set spare_reason "spare cell: off the clock tree and outside the scan chains"
 set spare_flops [dict filter $spare_cells script {name master} {regexp {^(DFF|SDF)} $master}]
 set spare_gates [dict filter $spare_cells value ICG*]
+set used_flops [dict filter $used_spares script {name master} {regexp {^(DFF|SDF)} $master}]
+set used_gates [dict filter $used_spares value ICG*]
 
 # Reasons
 set reasons {}
@@ -184,7 +198,8 @@ foreach inst [all_registers -edge_triggered] {
     continue
   }
   lassign $source clock gated
-  dict set flops $name [dict create master $master unit [unit_of $name] clock $clock gated $gated]
+  set unit [expr {[dict exists $used_flops [string map {\\ {}} $name]] ? "used spares" : [unit_of $name]}]
+  dict set flops $name [dict create master $master unit $unit clock $clock gated $gated]
 }
 if {[dict size $flops] == 0} {
   error "no flops in $def_file"
@@ -389,6 +404,14 @@ foreach channel [list stdout $report] {
     lassign $entry name reason
     puts $channel [format "  %-44s %s" $name [expr {$reason eq "" ? "(no reason)" : $reason}]]
   }
+  if {[dict size $used_spares] > 0} {
+    puts $channel ""
+    puts $channel "Used spare cells, as the unit used spares"
+    puts $channel "  flops [dict size $used_flops], clock gates [dict size $used_gates]"
+    foreach name [lsort -dictionary [dict keys [dict merge $used_flops $used_gates]]] {
+      puts $channel [format "  %-44s %s" $name [dict get $used_spares $name]]
+    }
+  }
   if {[dict size $spare_cells] > 0} {
     puts $channel ""
     puts $channel "Spare cells, apart from the units ($spare_reason)"
@@ -411,10 +434,15 @@ foreach channel [list stdout $report] {
   if {[llength $failures] == 0 && [dict size $spare_cells] == 0} {
     puts $channel "REGISTER REPORT PASS: [dict size $flops] flops, [llength $ungated] ungated and\
       [llength $unchained] off the chains, each with its reason"
-  } elseif {[llength $failures] == 0} {
+  } elseif {[llength $failures] == 0 && [dict size $used_spares] == 0} {
     puts $channel "REGISTER REPORT PASS: [dict size $flops] flops, [llength $ungated] ungated and\
       [llength $unchained] off the chains, each with its reason, and the spare cells apart (flops\
       [dict size $spare_flops], clock gates [dict size $spare_gates])"
+  } elseif {[llength $failures] == 0} {
+    puts $channel "REGISTER REPORT PASS: [dict size $flops] flops, [llength $ungated] ungated and\
+      [llength $unchained] off the chains, each with its reason, used spare flops [dict size $used_flops]\
+      among them, and the free spare cells apart (flops [dict size $spare_flops], clock gates\
+      [dict size $spare_gates])"
   }
 }
 close $report

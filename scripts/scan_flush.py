@@ -2,6 +2,7 @@
 """Scan shift simulation of every chain of a netlist, checked against the chain list."""
 
 import argparse
+import re
 import shlex
 import subprocess
 import sys
@@ -9,21 +10,57 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_models  # noqa: E402
-from check_floorplan import SPARE_REASON, read_spares  # noqa: E402
+from check_floorplan import SPARE_HEADER, SPARE_REASON, read_spares  # noqa: E402
+from hold_buffers import OUTPUT_PINS, read_netlist  # noqa: E402
 
 CODE_BITS = 9
 CODE_STRIDE = 97
+CHAIN_LIMIT = 500
+CLOCK_PORTS = ("clk", "pclk")
+
+
+def read_spare_table(path):
+    """Free spare cells by name, as read_spares gives them, and the used ones.
+
+    A table without the state column lists free cells only.
+    """
+    lines = [(number, line) for number, line in enumerate(Path(path).read_text().splitlines(), 1)
+             if line.strip() and not line.startswith("#")]
+    if not lines or lines[0][1] not in (SPARE_HEADER, SPARE_HEADER + "\tstate"):
+        raise ValueError(f"{path}: expected the header {SPARE_HEADER!r}, with or without a state column")
+    if lines[0][1] == SPARE_HEADER:
+        return read_spares(path), {}
+    free = {}
+    used = {}
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        if (len(fields) != 7 or not all(fields) or fields[0] in free or fields[0] in used
+                or fields[6] not in ("used", "free")):
+            raise ValueError(f"{path}:{number}: expected name, master, island, x, y, tie net and used or free")
+        name, master, island, x, y, tie_net, state = fields
+        try:
+            row = (master, island, float(x), float(y), tie_net)
+        except ValueError:
+            raise ValueError(f"{path}:{number}: x and y must be numbers") from None
+        (used if state == "used" else free)[name] = row
+    if not free and not used:
+        raise ValueError(f"{path}: no spare cells listed")
+    return free, used
 
 
 def read_chains(path):
+    """Flops of each chain in shift order, and each chain's clock domain."""
     chains = {}
+    domains = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#") or line.startswith("chain\t"):
             continue
         fields = line.split("\t")
         if len(fields) != 6:
             raise SystemExit(f"{path}:{number}: cannot parse: {line!r}")
-        chain, _domain, _scan_in, _scan_out, position, flop = fields
+        chain, domain, _scan_in, _scan_out, position, flop = fields
+        if domains.setdefault(int(chain), domain) != domain:
+            raise SystemExit(f"{path}:{number}: chain {chain} is listed in domains {domains[int(chain)]} and {domain}")
         chains.setdefault(int(chain), []).append((int(position), flop))
     ordered = []
     for index in range(len(chains)):
@@ -33,7 +70,61 @@ def read_chains(path):
         if [position for position, _ in sorted(chains[index])] != list(range(len(flops))):
             raise SystemExit(f"{path}: chain {index} has gaps in its positions")
         ordered.append(flops)
-    return ordered
+    return ordered, [domains[index] for index in range(len(ordered))]
+
+
+# Clock domains
+# Each flop's clock pin is traced back through buffers, inverters and clock
+# gates to a port. The flush bench drives both clock ports from one clock,
+# so a chain that mixes them shifts in simulation and fails on the tester.
+def clock_ports(netlist):
+    """Port that clocks each flop of the netlist, or the reason its trace stops."""
+    instances, _ = read_netlist(netlist)
+    inputs = set()
+    for declaration in re.findall(r"^\s*input\s+(?:\[[^]]*\]\s*)?([^;]*);", Path(netlist).read_text(), re.M):
+        inputs.update(name.strip().lstrip("\\") for name in declaration.split(","))
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS or master.startswith("TIE"):
+                drivers[net] = (name, master, pin)
+
+    def trace(net):
+        for _ in range(100):
+            if net.lstrip("\\") in inputs:
+                return net.lstrip("\\")
+            if net not in drivers:
+                return f"undriven net {net}"
+            name, master, pin = drivers[net]
+            if master.startswith("ICGx") and pin == "GCLK":
+                net = instances[name][1].get("CLK", "")
+            elif re.match(r"(BUF|INV|CKINV)", master):
+                net = instances[name][1].get("A", "")
+            else:
+                return f"{name}/{pin} ({master})"
+        return "no port in 100 cells"
+
+    return {name: trace(pins["CLK"]) if "CLK" in pins else "no connected clock pin"
+            for name, (master, pins) in instances.items() if master.startswith(("SDF", "DFF"))}
+
+
+def check_domains(netlist, chains, domains):
+    """FAIL lines for chains whose flops come from another clock, or that are too long."""
+    ports = clock_ports(netlist)
+    failures = []
+    for chain, (flops, domain) in enumerate(zip(chains, domains)):
+        if domain not in CLOCK_PORTS:
+            failures.append(f"FAIL chain {chain}: domain {domain} is no clock port")
+        if len(flops) > CHAIN_LIMIT:
+            failures.append(f"FAIL chain {chain}: {len(flops)} flops, more than {CHAIN_LIMIT}")
+        strays = [(position, flop, ports.get(flop, "not a flop of the netlist"))
+                  for position, flop in enumerate(flops) if ports.get(flop) != domain]
+        for position, flop, source in strays[:8]:
+            failures.append(f"FAIL chain {chain} position {position} ({flop}): "
+                            f"clocked from {source} in a {domain} chain")
+        if len(strays) > 8:
+            failures.append(f"FAIL chain {chain}: {len(strays) - 8} more flops outside domain {domain}")
+    return failures
 
 
 # Stimulus
@@ -72,7 +163,9 @@ def expected_state(rows, cycle, chain, position):
     return rows[cycle - position][chain] ^ ((position + 1) & 1)
 
 
-def bench(netlist, chains, out, spares=None):
+def bench(netlist, chains, out, spares=None, used=None):
+    spares = spares or {}
+    used = used or {}
     out.mkdir(parents=True, exist_ok=True)
     instances = {name: cell for cell, name in cell_models.netlist_instances(netlist)}
     listed = {flop for flops in chains for flop in flops}
@@ -80,14 +173,17 @@ def bench(netlist, chains, out, spares=None):
     if missing:
         raise SystemExit(f"{len(missing)} listed flops are not in {netlist}, first {missing[0]}")
     unlisted = sorted(name for name, cell in instances.items() if cell.startswith("SDF") and name not in listed)
-    if spares:
-        absent = sorted(name for name in spares if name not in instances)
+    if spares or used:
+        absent = sorted(name for name in {**spares, **used} if name not in instances)
         if absent:
             raise SystemExit(f"{len(absent)} spare cells of the table are not in {netlist}, first {absent[0]}")
         chained = sorted(name for name in listed if name in spares)
         if chained:
-            raise SystemExit(f"{len(chained)} spare cells are on the chains, first {chained[0]}")
+            raise SystemExit(f"{len(chained)} free spare cells are on the chains, first {chained[0]}")
         unlisted = [name for name in unlisted if name not in spares]
+        idle = [name for name in unlisted if name in used]
+        if idle:
+            raise SystemExit(f"{len(idle)} used spare flops of {netlist} are in no chain, first {idle[0]}")
         if unlisted:
             raise SystemExit(f"{len(unlisted)} scan flops of {netlist} are in no chain and not in the spare-cell "
                              f"table, first {unlisted[0]}")
@@ -238,23 +334,33 @@ def main():
     parser.add_argument("--chains", required=True, help="chain list written by the scan stitch step")
     parser.add_argument("--simulator", required=True, help="simulator command that takes -f FILE")
     parser.add_argument("--out", required=True, help="folder for the bench and the log")
-    parser.add_argument("--spares", help="spare-cell table of the floorplan, whose flops stay off the chains")
+    parser.add_argument("--spares", help="spare-cell table, whose free flops stay off the chains")
     args = parser.parse_args()
 
-    chains = read_chains(args.chains)
+    chains, domains = read_chains(args.chains)
     spares = {}
+    used = {}
     if args.spares:
         try:
-            spares = read_spares(args.spares)
+            spares, used = read_spare_table(args.spares)
         except (OSError, ValueError) as error:
             raise SystemExit(f"spare-cell table: {error}")
     out = Path(args.out)
-    rows, snapshots = bench(args.netlist, chains, out, spares)
+    rows, snapshots = bench(args.netlist, chains, out, spares, used)
     print(f"Scan flush of {args.netlist}: {len(chains)} chains from {args.chains}, {len(rows)} shift cycles")
-    if spares:
-        spare_flops = [cell for cell, name in cell_models.netlist_instances(args.netlist)
-                       if name in spares and cell.startswith("SDF")]
-        print(f"Spare cells: {len(spare_flops)} flops left out of the chains ({SPARE_REASON})")
+    if spares or used:
+        cells = cell_models.netlist_instances(args.netlist)
+        free_flops = [name for cell, name in cells if name in spares and cell.startswith("SDF")]
+        used_flops = [name for cell, name in cells if name in used and cell.startswith("SDF")]
+        print(f"Spare cells: {len(free_flops)} free flops left out of the chains ({SPARE_REASON})"
+              + (f", {len(used_flops)} used on them" if used_flops else ""))
+
+    domain_failures = check_domains(args.netlist, chains, domains)
+    for failure in domain_failures:
+        print(failure)
+    if not domain_failures:
+        print(f"Scan chain domains: every flop of the {len(chains)} chains is clocked from its chain's port, "
+              f"longest {max(len(flops) for flops in chains)} flops (limit {CHAIN_LIMIT})")
 
     log = out / "simulation.log"
     with open(log, "w") as output:
@@ -264,7 +370,11 @@ def main():
         print("\n".join(log.read_text().splitlines()[-20:]))
         print(f"SCAN FLUSH FAIL: the simulator stopped with status {status} (see {log})")
         return 1
-    return check(chains, rows, snapshots, log)
+    status = check(chains, rows, snapshots, log)
+    if domain_failures:
+        print(f"SCAN CHAINS FAIL: {len(domain_failures)} chain faults of clock domain or length")
+        return 1
+    return status
 
 
 if __name__ == "__main__":

@@ -12,10 +12,16 @@ if {[info exists ::env(ODB_FILE)]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# With SPARE_STATE=1 each spare is found used or free from its nets, and
+# the table gains a state column. Without it every spare must be free, and
+# the table is written as release 1.3 committed it.
+set with_state [expr {[info exists ::env(SPARE_STATE)] && $::env(SPARE_STATE) eq "1"}]
+
 # Floorplan's table
 set table_file $::env(SPARE_CELLS)
+set columns "name\tmaster\tisland\tx_um\ty_um\ttie_net"
 set rows {}
-set header 0
+set header ""
 set line_number 0
 set channel [open $table_file]
 while {[gets $channel line] >= 0} {
@@ -24,17 +30,20 @@ while {[gets $channel line] >= 0} {
     continue
   }
   set fields [split $line \t]
-  if {!$header} {
-    if {$line ne "name\tmaster\tisland\tx_um\ty_um\ttie_net"} {
-      error "$table_file line $line_number: expected the header name, master, island, x_um, y_um, tie_net"
+  if {$header eq ""} {
+    if {$line ne $columns && $line ne "$columns\tstate"} {
+      error "$table_file line $line_number: expected the header name, master, island, x_um, y_um, tie_net\
+        and an optional state"
     }
-    set header 1
-  } elseif {[llength $fields] != 6 || "" in $fields || [dict exists $rows [lindex $fields 0]]
-            || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]} {
-    error "$table_file line $line_number: expected a new instance name, master, island, x and y in um, and tie net"
+    set header $line
+  } elseif {[llength $fields] != [llength [split $header \t]] || "" in $fields || [dict exists $rows [lindex $fields 0]]
+            || ![string is double -strict [lindex $fields 3]] || ![string is double -strict [lindex $fields 4]]
+            || ([llength $fields] == 7 && [lindex $fields 6] ni {used free})} {
+    error "$table_file line $line_number: expected a new instance name, master, island, x and y in um, tie net\
+      and, where the header has it, used or free"
   } else {
-    lassign $fields name master island x y tie_net
-    dict set rows $name [dict create master $master island $island x $x y $y tie_net $tie_net]
+    lassign $fields name master island x y tie_net listed_state
+    dict set rows $name [dict create master $master island $island x $x y $y tie_net $tie_net listed $listed_state]
   }
 }
 close $channel
@@ -69,6 +78,13 @@ proc pin_name {pin} {
   return "[string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
 }
 
+proc signal_pins {inst} {
+  lmap iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set iterm
+  }
+}
+
 # Instances
 set failures {}
 set cells {}
@@ -92,16 +108,53 @@ dict for {name row} $rows {
   }
 }
 
-# Pins
+# Used or free
+# A tie net is one that a tie cell of the table drives. A cell is used when
+# a pin is on any other net that reaches a further pin, and a tie cell when
+# its net reaches a pin outside the table.
+set tie_nets {}
+dict for {name inst} $cells {
+  if {[kind_of [[$inst getMaster] getName]] eq "ties"} {
+    foreach iterm [signal_pins $inst] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set tie_nets [[$iterm getNet] getName] $name
+      }
+    }
+  }
+}
+set state {}
+dict for {name inst} $cells {
+  set used 0
+  set tie [expr {[kind_of [[$inst getMaster] getName]] eq "ties"}]
+  foreach iterm [signal_pins $inst] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set others [other_pins $net $iterm]
+    if {$tie} {
+      foreach other $others {
+        if {[is_port $other] || ![dict exists $rows [string map {\\ {}} [[$other getInst] getName]]]} {
+          set used 1
+        }
+      }
+    } elseif {![dict exists $tie_nets [$net getName]] && [llength $others] > 0} {
+      set used 1
+    }
+  }
+  dict set state $name [expr {$used && $with_state ? "used" : "free"}]
+}
+
+# Pins of free cells
 # Inputs are tied by a tie cell of the table, outputs are open, and no pin
 # is on a clock net. A tie cell's output reaches spare inputs only.
 set tie_net_of {}
 dict for {name inst} $cells {
+  if {[dict get $state $name] ne "free"} {
+    continue
+  }
   set tie [expr {[kind_of [[$inst getMaster] getName]] eq "ties"}]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
+  foreach iterm [signal_pins $inst] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
       lappend failures "[pin_name $iterm] is on clock net [$net getName]"
@@ -143,10 +196,59 @@ dict for {name inst} $cells {
   }
 }
 dict for {name inst} $cells {
+  if {[dict get $state $name] ne "free"} {
+    continue
+  }
   if {![dict exists $tie_net_of $name]} {
     lappend failures "$name has no pin on a tie net"
   } elseif {[dict get $tie_net_of $name] ne [dict get $rows $name tie_net]} {
     lappend failures "$name is tied by [dict get $tie_net_of $name], the table lists [dict get $rows $name tie_net]"
+  }
+}
+
+# Pins of used cells
+# Every input is driven, a clock pin by a clock and not a tie, and the
+# output reaches a load. An input may stay tied, as when an AO22 serves as
+# an AND-OR with one pair unused, so those are only counted.
+set tied_inputs 0
+set tied_cells {}
+dict for {name inst} $cells {
+  if {[dict get $state $name] ne "used" || [kind_of [[$inst getMaster] getName]] eq "ties"} {
+    continue
+  }
+  foreach iterm [signal_pins $inst] {
+    set net [$iterm getNet]
+    set others [expr {$net eq "NULL" ? {} : [other_pins $net $iterm]}]
+    if {[$iterm isOutputSignal]} {
+      if {[llength $others] == 0} {
+        lappend failures "[pin_name $iterm] of used cell $name drives no load"
+      }
+      continue
+    }
+    set drivers [lmap other $others {
+      if {[is_port $other] ? [$other getIoType] ne "INPUT" : ![$other isOutputSignal]} continue
+      set other
+    }]
+    if {[llength $drivers] != 1} {
+      lappend failures "[pin_name $iterm] of used cell $name has [llength $drivers] drivers"
+    } elseif {[dict exists $tie_nets [$net getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend failures "[pin_name $iterm] of used cell $name stays on tie net [$net getName]"
+      } else {
+        incr tied_inputs
+        dict set tied_cells $name 1
+      }
+    }
+  }
+}
+
+# The listed state, where the table has one, must be the layout's.
+if {$with_state} {
+  dict for {name row} $rows {
+    set listed [dict get $row listed]
+    if {$listed ne "" && [dict exists $state $name] && $listed ne [dict get $state $name]} {
+      lappend failures "$name is [dict get $state $name] in the layout, the table lists it $listed"
+    }
   }
 }
 
@@ -160,8 +262,11 @@ if {[llength $failures] > 0} {
 # Counts by island and kind
 set kinds {flops "clock gates" "clock buffers" gates ties}
 set counts {}
+set masters {}
 dict for {name row} $rows {
-  dict incr counts [list [dict get $row island] [kind_of [dict get $row master]]]
+  set kind [kind_of [dict get $row master]]
+  dict incr counts [list [dict get $row island] $kind]
+  dict lappend masters [list [dict get $row island] [dict get $state $name] $kind] [dict get $row master]
 }
 set islands {}
 dict for {name row} $rows {
@@ -176,6 +281,25 @@ foreach island $islands {
     format "%s %d" $kind [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
   }]
   lappend summaries "$island: [join $parts {, }]"
+  if {!$with_state} {
+    continue
+  }
+  foreach use {used free} {
+    set parts {}
+    foreach kind $kinds {
+      set key [list $island $use $kind]
+      if {![dict exists $masters $key]} {
+        continue
+      }
+      set by_master {}
+      foreach master [dict get $masters $key] {
+        dict incr by_master $master
+      }
+      set listing [join [lmap {master count} $by_master {format "%s %d" $master $count}] {, }]
+      lappend parts "$kind [llength [dict get $masters $key]] ($listing)"
+    }
+    lappend summaries "$island $use: [expr {[llength $parts] ? [join $parts {, }] : "none"}]"
+  }
 }
 
 # Table of the routed layout
@@ -185,15 +309,21 @@ puts $output "# $note"
 foreach summary $summaries {
   puts $output "# $summary"
 }
-puts $output "name\tmaster\tisland\tx_um\ty_um\ttie_net"
+puts $output [expr {$with_state ? "$columns\tstate" : $columns}]
 dict for {name row} $rows {
   set box [[dict get $cells $name] getBBox]
-  puts $output [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $name [dict get $row master] [dict get $row island] \
-    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [dict get $tie_net_of $name]]
+  set tie_net [expr {[dict exists $tie_net_of $name] ? [dict get $tie_net_of $name] : [dict get $row tie_net]}]
+  set line [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $name [dict get $row master] [dict get $row island] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $tie_net]
+  puts $output [expr {$with_state ? "$line\t[dict get $state $name]" : $line}]
 }
 close $output
 
 foreach summary $summaries {
   puts "Spare island $summary"
+}
+if {$with_state} {
+  set used_count [llength [lsearch -all [dict values $state] used]]
+  puts "Used spare cells: $used_count, with $tied_inputs inputs of [dict size $tied_cells] cells left on tie nets"
 }
 puts "Spare cells of $layout match $table_file: [dict size $rows] cells in [llength $islands] islands"

@@ -8,7 +8,7 @@ from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import read_spares  # noqa: E402
+from scan_flush import read_spare_table  # noqa: E402
 
 # The specification's Vt mix, in percent of the standard cells
 SLVT_MAX_PCT = 28.0
@@ -67,17 +67,18 @@ def limit_failures(slvt, rvt):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="Verilog netlist (.v) or DEF (.def)")
-    parser.add_argument("--spares", help="spare-cell table of the floorplan, whose cells are also shown apart")
+    parser.add_argument("--spares", help="spare-cell table, whose free cells are also shown apart")
     args = parser.parse_args()
 
     cells = def_cells(args.design) if args.design.endswith(".def") else verilog_cells(args.design)
     spares = {}
+    used = {}
     if args.spares:
         try:
-            spares = read_spares(args.spares)
+            spares, used = read_spare_table(args.spares)
         except (OSError, ValueError) as error:
             raise SystemExit(f"spare-cell table: {error}")
-        absent = sorted(set(spares) - {name for _, name in cells})
+        absent = sorted((set(spares) | set(used)) - {name for _, name in cells})
         if absent:
             raise SystemExit(f"{len(absent)} spare cells of the table are not in {args.design}, first {absent[0]}")
     counts = Counter()
@@ -99,8 +100,8 @@ def main():
     total = sum(counts.values())
     if total == 0:
         raise SystemExit(f"{args.design}: no standard cells found")
-    if spares:
-        return spare_mix(args.design, counts, spare_counts, physical, macros)
+    if args.spares:
+        return spare_mix(args.design, counts, spare_counts, physical, macros, len(used))
 
     print(f"Vt mix of {args.design}")
     print(f"{'class':<6} {'cells':>8} {'share':>8}")
@@ -120,8 +121,8 @@ def main():
     return 0
 
 
-def spare_mix(design, counts, spare_counts, physical, macros):
-    """The mix of all cells and without the spare cells, each held to the limits, and the spares' own line."""
+def spare_mix(design, counts, spare_counts, physical, macros, used=0):
+    """The mix of all cells and without the free spare cells, each held to the limits, and the spares' own line."""
     rest = counts - spare_counts
     if not rest:
         raise SystemExit(f"{design}: no standard cells besides the spare cells")
@@ -133,6 +134,8 @@ def spare_mix(design, counts, spare_counts, physical, macros):
     print(f"{'total':<6} {sum(counts.values()):>10} {'':>8} {sum(rest.values()):>15}")
     by_class = ", ".join(f"{name} {spare_counts[name]}" for name in CLASSES.values())
     print(f"Spare cells: {sum(spare_counts.values())} ({by_class}), in all cells and not in the second mix")
+    if used:
+        print(f"Used spare cells: {used}, in both mixes")
     left_out = ", ".join(f"{name} {count}" for name, count in sorted(physical.items())) or "none"
     print(f"Physical-only cells left out: {left_out}")
     print(f"Macros left out: {', '.join(f'{name} {count}' for name, count in macros.items()) or 'none'}")
