@@ -248,11 +248,12 @@ bench-lanes3:
 # synthesis. The flow's own make runs its stages in order, so each side
 # runs its make with one job.
 ci:
-	$(MAKE) -j1 eco-src l3-src
+	$(MAKE) -j1 eco-src l3-src l3-eco-src
 	$(MAKE) -j4 --output-sync=target ci-release ci-eco-bench ci-l3-bench ci-l3-flow
-	$(MAKE) -j2 --output-sync=target ci-eco ci-eco-fast
+	$(MAKE) -j3 --output-sync=target ci-eco ci-eco-fast ci-l3-eco-bench
+	$(MAKE) -j1 ci-l3-eco
 
-.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow
+.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow ci-l3-eco-bench ci-l3-eco
 
 ci-release:
 	$(MAKE) -j1 model-test bench ci-flow
@@ -271,6 +272,17 @@ ci-l3-bench:
 
 ci-l3-flow:
 	$(MAKE) -j1 ci-flow GRADE=l3
+
+# The clamp count of release 1.4: the patched copy's source check, bench,
+# coverage and mutants, the unit bench of the tile counter on it, and the
+# patch derived on the placed derivative's spares with its equivalence proof
+ci-l3-eco-bench:
+	$(MAKE) -j1 l3-eco-src l3-eco-src-fails
+	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(L3_ECO_SRC)/rtl COUNT_BENCH_DIR=$(L3_ECO)/count_bench
+	signoff run signoff/$(TOP)_l3_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_l3_eco1
+
+ci-l3-eco:
+	$(MAKE) -j1 l3-eco-ci
 
 ci-eco:
 	$(MAKE) -j1 eco-ci
@@ -619,10 +631,10 @@ CHECK_DESIGN   ?= $(DESIGN_FILE)
 SPARE_ARG       = $(if $(SPARE_CELLS),--spares $(SPARE_CELLS))
 SPARE_ENV       = $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS))
 
-.PHONY: checks scan-flush scan-flush-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report \
+.PHONY: checks scan-flush scan-flush-fails scan-chains-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report \
   worst-paths worst-paths-fails register-report register-report-fails hold-buffers hold-buffers-fails
 
-checks: scan-flush scan-flush-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report \
+checks: scan-flush scan-flush-fails scan-chains-fails reset-xsim reset-xsim-fails vt-mix vt-mix-fails leakage clock-report \
   register-report register-report-fails hold-buffers hold-buffers-fails
 
 $(PLACED_NETLIST): $(PLACED_DEF) scripts/def_netlist.tcl scripts/kit_views.tcl
@@ -649,6 +661,24 @@ scan-flush-fails: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	  --simulator "$(SIMULATE)" --out $(SCAN_FLUSH_BAD) > $(SCAN_FLUSH_BAD)/check.log || status=$$?; \
 	  cat $(SCAN_FLUSH_BAD)/check.log; test $$status -eq 1
 	grep -q '^FAIL chain 3 position 200 ' $(SCAN_FLUSH_BAD)/check.log
+
+# The chain check must fail on a chain list with a pclk flop and a clk flop
+# in each other's place.
+SCAN_CHAINS_BAD := $(CHECKS_DIR)/scan_chains_fails
+
+scan-chains-fails: $(CHECK_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(SCAN_CHAINS_BAD)
+	awk -F'\t' -v OFS='\t' 'FNR == 1 { pass++ } \
+	  pass == 1 { if (!/^#/) { other[$$1 FS $$2] = $$3 FS $$4; other[$$3 FS $$4] = $$1 FS $$2 }; next } \
+	  pass == 2 { flop[$$1 FS $$5] = $$6; next } \
+	  ($$1 FS $$5) in other { $$6 = flop[other[$$1 FS $$5]] } { print }' \
+	  tests/cases/chains_mixed_clocks.tsv $(SCAN_CHAINS) $(SCAN_CHAINS) > $(SCAN_CHAINS_BAD)/scan_chains.tsv
+	! cmp -s $(SCAN_CHAINS) $(SCAN_CHAINS_BAD)/scan_chains.tsv
+	status=0; python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS_BAD)/scan_chains.tsv $(SPARE_ARG) \
+	  --simulator "$(SIMULATE)" --out $(SCAN_CHAINS_BAD) > $(SCAN_CHAINS_BAD)/check.log || status=$$?; \
+	  grep -e '^FAIL' -e '^SCAN' $(SCAN_CHAINS_BAD)/check.log; test $$status -eq 1
+	grep -q '^FAIL chain 15 position 40 (.*): clocked from clk in a pclk chain$$' $(SCAN_CHAINS_BAD)/check.log
+	grep -q '^SCAN CHAINS FAIL: ' $(SCAN_CHAINS_BAD)/check.log
 
 # Control outputs known after both resets, from an unknown start
 reset-xsim: $(CHECK_SYNTH) $(CHECK_NETLIST)
@@ -1140,7 +1170,7 @@ spare-table: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)
 	DEF_FILE=$(CHECK_DEF) SPARE_TABLE=$(SPARE_TABLE_FILE) $(SPARE_TABLE) > $(SPARE_TABLE_FILE:.tsv=.log) 2>&1 \
 	  || { grep -e '^SPARE CELLS' -e '^Error' $(SPARE_TABLE_FILE:.tsv=.log) | head -20; exit 1; }
-	grep -e '^Spare island' -e '^Spare cells of' $(SPARE_TABLE_FILE:.tsv=.log)
+	grep -e '^Spare island' -e '^Used spare' -e '^Spare cells of' $(SPARE_TABLE_FILE:.tsv=.log)
 
 # The table check must fail on a table that gives one gate another master.
 spare-table-fails: $(CHECK_DEF)
@@ -1156,7 +1186,7 @@ spare-table-fails: $(CHECK_DEF)
 
 $(SPARES_BAD)/spare_cells.tsv: $(SPARE_CELLS)
 	mkdir -p $(@D)
-	awk -F'\t' '!done && $$2 ~ /^SDF/ { done = 1; print $$1 > "$(@D)/flop"; next } { print }' $(SPARE_CELLS) > $@.new
+	awk -F'\t' '!done && $$2 ~ /^SDF/ && $$7 != "used" { done = 1; print $$1 > "$(@D)/flop"; next } { print }' $(SPARE_CELLS) > $@.new
 	test -s $(@D)/flop
 	mv $@.new $@
 
@@ -1221,14 +1251,11 @@ place-spares-fails: $(PLACED_DEF) $(SPARES_BAD)/spare_cells.tsv
 # views are built beside release 1.2's sign-off; its two sign-off runs then
 # go side by side, and the project's own checks on both layouts follow. The
 # flow's own make runs its stages in order, so each side runs its make with
-# one job.
+# one job. The rules are those of make signoff-release-1.3, at the end; make
+# signoff is release 1.4's.
 .PHONY: signoff l3-handoff l3-signoff-closed l3-signoff-recovered l3-signoff-runs
 
-signoff:
-	$(MAKE) -j1 eco-src l3-src
-	$(MAKE) -j2 --output-sync=target signoff-release-1.2 l3-handoff
-	$(MAKE) -j2 --output-sync=target l3-signoff-closed l3-signoff-recovered
-	$(MAKE) -j1 level-checks GRADE=l3
+signoff: signoff-release-1.4
 
 l3-handoff:
 	$(MAKE) -j1 handoff GRADE=l3
@@ -1238,3 +1265,331 @@ l3-signoff-closed:
 
 l3-signoff-recovered:
 	signoff run signoff/$(TOP)_l3_recovered.toml $(SIGNOFF_ARGS)
+
+# Clamp count of release 1.4
+# The three-lane derivative's source with the clamp count's patch, built as
+# a copy of release 1.3's derivative source. The copy must differ from it in
+# the patch alone.
+L3_ECO_PATCH := eco/clamp_count.patch
+L3_ECO       := build/l3/eco1
+L3_ECO_SRC   := $(L3_ECO)/src
+L3_ECO_RTL_FILES := $(patsubst rtl/%,$(L3_ECO_SRC)/rtl/%,$(RELEASE_RTL_FILES))
+
+.PHONY: l3-eco-src l3-eco-src-check l3-eco-src-fails
+
+$(L3_ECO)/stamps/src.sum: FORCE
+	$(call stamp,$(L3_ECO_PATCH),)
+
+$(L3_ECO_SRC)/applied: $(L3_ECO)/stamps/src.sum $(L3_SRC)/applied
+	rm -rf $(L3_ECO_SRC)
+	mkdir -p $(L3_ECO_SRC)
+	cp -r $(L3_SRC)/rtl $(L3_SRC)/tb $(L3_ECO_SRC)/
+	patch -p1 -s -d $(L3_ECO_SRC) < $(L3_ECO_PATCH)
+	$(call l3_eco_src_check,$(L3_ECO_SRC))
+	touch $@
+
+# $(1) is the copy to hold to release 1.3's derivative source and the patch
+define l3_eco_src_check
+	cd $(dir $(L3_SRC)) && diff -ruN -x applied $(notdir $(L3_SRC)) $(abspath $(1)) \
+	  | grep -v -E '^(diff|---|\+\+\+) ' > $(abspath $(1)).diff || true
+	grep -v -E '^(diff|---|\+\+\+) ' $(L3_ECO_PATCH) > $(1).expected
+	cmp -s $(1).diff $(1).expected || { echo "the clamp count's source differs from release 1.3's" \
+	  "derivative source in more than $(L3_ECO_PATCH):"; diff $(1).expected $(1).diff | head -20; exit 1; }
+endef
+
+l3-eco-src: $(L3_ECO_SRC)/applied
+
+# The copy must fail its check on one more change than the patch, here a
+# blank line.
+L3_ECO_SRC_BAD := $(L3_ECO)/src_fails
+
+l3-eco-src-check:
+	$(call l3_eco_src_check,$(L3_ECO_SRC_CHECK))
+
+l3-eco-src-fails: $(L3_ECO_SRC)/applied
+	rm -rf $(L3_ECO_SRC_BAD)
+	mkdir -p $(L3_ECO_SRC_BAD)
+	cp -r $(L3_ECO_SRC) $(L3_ECO_SRC_BAD)/src
+	sed -i '1a\\' $(L3_ECO_SRC_BAD)/src/rtl/hb_out_stage.sv
+	status=0; $(MAKE) --no-print-directory l3-eco-src-check L3_ECO_SRC_CHECK=$(L3_ECO_SRC_BAD)/src \
+	  > $(L3_ECO_SRC_BAD)/check.log 2>&1 || status=$$?; \
+	  cat $(L3_ECO_SRC_BAD)/check.log; test $$status -ne 0
+	grep -q "in more than $(L3_ECO_PATCH)" $(L3_ECO_SRC_BAD)/check.log
+
+# Synthesis of the patched source
+# Once as the design is built, for equivalence and sign-off, and once on
+# the spare cells' masters alone, from which the patch takes its gates.
+L3_ECO_SDC          := constraints/$(TOP)_l3_func.sdc
+L3_ECO_SYNTH        := $(L3_ECO)/synth/$(TOP).v
+L3_ECO_SPARES_SYNTH := $(L3_ECO)/synth_spares/$(TOP).v
+
+.PHONY: l3-eco-synth
+
+$(L3_ECO)/stamps/synth.sum: $(L3_ECO_SRC)/applied FORCE
+	$(call stamp,$(L3_ECO_RTL_FILES) $(wildcard constraints/$(TOP)_l3_*.sdc) constraints/$(TOP)_common.sdc \
+	  tools/synth.tcl tools/synth_spares.tcl tools/tools.mk tools/eco.mk,LANES=3)
+
+$(L3_ECO_SYNTH): SYNTH_DIR := $(L3_ECO)/synth
+$(L3_ECO_SPARES_SYNTH): SYNTH_DIR := $(L3_ECO)/synth_spares
+$(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH): RTL_FILES := $(L3_ECO_RTL_FILES)
+$(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH): LANES := 3
+$(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH): SDC := $(L3_ECO_SDC)
+
+$(L3_ECO_SYNTH): $(L3_ECO)/stamps/synth.sum
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(L3_ECO_SPARES_SYNTH): $(L3_ECO)/stamps/synth.sum
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE_SPARES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+l3-eco-synth: $(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH)
+
+# Start of the change
+# Release 1.3's closed and recovered derivative layouts, rebuilt from
+# committed files and held to the digests of a clean rebuild at its release
+# commit. The check must fail on a recovered DEF with one cell moved.
+L3_RESULTS        := build/l3/flow/results/asap7/$(TOP)
+L3_CLOSED_DEF     := build/l3/flow/final/$(TOP).def
+L3_RECOVERED_DEF  := build/l3/flow/final_recovered/$(TOP).def
+L3_RECOVERED_ODB  := $(L3_RESULTS)/recovered/6_final.odb
+L3_DIGESTS        := eco/release_1.3.sha256
+L3_START_CHECK     = python3 scripts/release_digests.py $(L3_DIGESTS)
+L3_START_BAD      := $(L3_ECO)/start_fails
+
+.PHONY: l3-eco-start l3-eco-start-fails
+
+l3-eco-start:
+	$(MAKE) recover GRADE=l3
+	$(L3_START_CHECK) $(L3_CLOSED_DEF) $(L3_RECOVERED_DEF)
+
+l3-eco-start-fails: l3-eco-start
+	rm -rf $(L3_START_BAD)
+	mkdir -p $(L3_START_BAD)
+	awk '/^COMPONENTS/ { inside = 1 } inside && /PLACED \(/ && !done { sub(/PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(L3_RECOVERED_DEF) > $(L3_START_BAD)/$(TOP).def
+	! cmp -s $(L3_RECOVERED_DEF) $(L3_START_BAD)/$(TOP).def
+	status=0; $(L3_START_CHECK) $(L3_RECOVERED_DEF)=$(L3_START_BAD)/$(TOP).def > $(L3_START_BAD)/check.log || status=$$?; \
+	  cat $(L3_START_BAD)/check.log; test $$status -eq 1
+	grep -q '^FAIL $(L3_RECOVERED_DEF): .* is not the release' $(L3_START_BAD)/check.log
+
+# Patch on the spares
+# Derived from the recovered layout's netlist, its spare-cell table and the
+# synthesis on the spare masters, and committed beside the stage that
+# applies it; a derived patch that differs from the committed one stops
+# the build. The register bus block's logic takes the islands nearest it,
+# its own first, and the output stage's its own first. The output stage's
+# clamp selects are taken into registers in lane 1's island, nearest those
+# selects, and the empty tile's marker in the sequencer's, nearest the
+# empty-slot register. Where equal released nets are found, those with
+# setup slack to spare are read first. The rdata and err registers keep
+# their released gates and take the new terms on those gates' early inputs.
+# Spare spare_csr_152, beside a tie cell, left its pins unreachable for two
+# of the patch's nets (run r21), so it stays free.
+L3_ECO_PATCH_FILE  := eco/spare_patch_$(TOP)_l3.tcl
+L3_ECO_CHAINS_FILE := eco/scan_chains_$(TOP)_l3_eco1.tsv
+L3_SPARE_TABLE     := views/l3/$(TOP)_l3_spare_cells.tsv
+L3_ECO_WORK        := $(L3_ECO)/patch
+L3_NET_SLACK       := $(L3_ECO)/net_slack.tsv
+L3_ECO_MAP = python3 scripts/eco_spares.py --golden $(L3_ECO_SPARES_SYNTH) --liberty $(PLATFORM_DIR)/lib/NLDM \
+  --sat "$(SAT_SOLVER)" --level $(TOP)_l3_eco1 --scope u_csr. --scope u_out_stage. \
+  --island u_csr=csr,sequencer,edge_in,lane0 --island u_out_stage=out_stage,lane1,sequencer --clock-buffer u_csr \
+  --pin 'u_out_stage.g_pack_3.u_stage_gate*=lane1' --pin 'u_out_stage.g_pack_3.stage_*=lane1' \
+  --pin 'u_out_stage.g_pack_3.u_marker_gate*=sequencer' --pin 'u_out_stage.g_pack_3.o2_empty_last*=sequencer' \
+  --pin 'u_out_stage.g_pack_3.o3_empty_last*=sequencer' \
+  --join 'u_csr.rdata[*]=or:u_csr.clamp_response[*]' \
+  --join 'u_csr.err=mux:u_csr.clamp_error_select,u_csr.clamp_error_value' \
+  --avoid spare_csr_152 --net-slack $(L3_NET_SLACK) --spares $(L3_SPARE_TABLE)
+
+# Setup slack of every released net, so that the patch reads the nets with
+# slack to spare among equal ones
+$(L3_NET_SLACK): scripts/net_slack.tcl | l3-eco-start
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(L3_RECOVERED_ODB) SPEF_FILE=$(L3_RESULTS)/recovered/6_final.spef \
+	  SDC_FILE=$(L3_ECO_SDC) SLACK_FILE=$@.new $(PNR_SCRIPT) scripts/net_slack.tcl > $(@D)/net_slack.log 2>&1 \
+	  || { tail -20 $(@D)/net_slack.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: l3-eco-patch l3-eco-patch-update
+
+$(L3_ECO)/stamps/patch.sum: FORCE | l3-eco-start $(L3_ECO_SPARES_SYNTH) $(L3_NET_SLACK)
+	$(call stamp,$(L3_RESULTS)/recovered/6_final.v $(L3_RESULTS)/recovered/6_final.def $(L3_RESULTS)/base/scan_chains.tsv \
+	  $(L3_ECO_SPARES_SYNTH) $(L3_SPARE_TABLE) $(L3_NET_SLACK) scripts/eco_spares.py scripts/eco_patch.py tools/eco.mk,$(L3_ECO_MAP))
+
+$(L3_ECO_WORK)/patch.tcl: $(L3_ECO)/stamps/patch.sum
+	rm -rf $(L3_ECO_WORK)
+	mkdir -p $(L3_ECO_WORK)
+	$(L3_ECO_MAP) --layout $(L3_RESULTS)/recovered/6_final.v --def $(L3_RESULTS)/recovered/6_final.def \
+	  --chains $(L3_RESULTS)/base/scan_chains.tsv --chains-out $(L3_ECO_WORK)/scan_chains.tsv --work $(L3_ECO_WORK)/solver \
+	  --patched $(L3_ECO_WORK)/patched.v --out $@.new > $(L3_ECO_WORK)/patch.log 2>&1 || { tail -20 $(L3_ECO_WORK)/patch.log; exit 1; }
+	grep -v '^substituted' $(L3_ECO_WORK)/patch.log
+	mv $@.new $@
+
+l3-eco-patch: $(L3_ECO_WORK)/patch.tcl
+	cmp $(L3_ECO_WORK)/patch.tcl $(L3_ECO_PATCH_FILE) && cmp $(L3_ECO_WORK)/scan_chains.tsv $(L3_ECO_CHAINS_FILE) \
+	  || { echo "the committed patch differs from the one derived now: see $(L3_ECO_WORK), then make l3-eco-patch-update"; exit 1; }
+
+l3-eco-patch-update: $(L3_ECO_WORK)/patch.tcl
+	cp $(L3_ECO_WORK)/patch.tcl $(L3_ECO_PATCH_FILE)
+	cp $(L3_ECO_WORK)/scan_chains.tsv $(L3_ECO_CHAINS_FILE)
+
+# ECO stage
+# The patch moves pins in the recovered database, and the nets whose pins
+# changed are routed among all others held as they are, in a scratch copy;
+# their wiring then joins the patched layout, and the flow's final stage
+# writes the database, netlist, parasitics and GDS as a variant.
+L3_ECO_RESULTS   := $(L3_RESULTS)/eco1
+L3_ECO_ODB       := $(L3_ECO_RESULTS)/6_final.odb
+L3_ECO_FINAL_DIR := build/l3/flow/final_eco1
+L3_ECO_DEF       := $(L3_ECO_FINAL_DIR)/$(TOP).def
+L3_ECO_GDS       := $(L3_ECO_FINAL_DIR)/$(TOP).gds
+L3_ECO_STAGE     := $(L3_ECO)/stage
+L3_ECO_CHAINS    := $(L3_ECO_RESULTS)/scan_chains.tsv
+
+.PHONY: l3-eco
+
+$(L3_ECO)/stamps/stage.sum: FORCE | l3-eco-patch
+	$(call stamp,$(L3_RECOVERED_ODB) $(L3_ECO_PATCH_FILE) $(L3_ECO_CHAINS_FILE) eco/spare_patch.tcl eco/spare_route.tcl \
+	  eco/spare_final.tcl scripts/def_splice.py flow/config.mk flow/config_l3.mk flow/write_def.tcl tools/tools.mk tools/eco.mk,\
+	  BACKEND_CORES=$(BACKEND_CORES))
+
+$(L3_ECO_GDS): $(L3_ECO)/stamps/stage.sum
+	rm -rf $(L3_ECO_RESULTS) $(L3_ECO_FINAL_DIR) $(L3_ECO_STAGE)
+	mkdir -p $(L3_ECO_RESULTS) $(L3_ECO_STAGE)
+	ODB_FILE=$(L3_RECOVERED_ODB) PATCH_FILE=$(L3_ECO_PATCH_FILE) NETS_FILE=$(L3_ECO_STAGE)/nets.txt \
+	  DEF_FILE=$(L3_ECO_STAGE)/patched.def $(PNR_BACKEND_SCRIPT) eco/spare_patch.tcl > $(L3_ECO_STAGE)/patch.log 2>&1 \
+	  || { tail -20 $(L3_ECO_STAGE)/patch.log; exit 1; }
+	grep -E '^(Spares used|Nets to route)' $(L3_ECO_STAGE)/patch.log
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(L3_ECO_STAGE)/patched.def NETS_FILE=$(L3_ECO_STAGE)/nets.txt \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 DRC_FILE=$(L3_ECO_STAGE)/drc.rpt ROUTED_DEF_FILE=$(L3_ECO_STAGE)/routed.def \
+	  $(PNR_BACKEND_SCRIPT) eco/spare_route.tcl > $(L3_ECO_STAGE)/route.log 2>&1 || { tail -20 $(L3_ECO_STAGE)/route.log; exit 1; }
+	grep -E '^(Held nets|Router call)' $(L3_ECO_STAGE)/route.log
+	python3 scripts/def_splice.py --into $(L3_ECO_STAGE)/patched.def --from $(L3_ECO_STAGE)/routed.def \
+	  --nets $(L3_ECO_STAGE)/nets.txt --out $(L3_ECO_STAGE)/spliced.def
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(L3_ECO_STAGE)/spliced.def OUTPUT_ODB=$(L3_ECO_RESULTS)/6_1_fill.odb \
+	  $(PNR_BACKEND_SCRIPT) eco/spare_final.tcl > $(L3_ECO_STAGE)/final.log 2>&1 || { tail -20 $(L3_ECO_STAGE)/final.log; exit 1; }
+	cp $(L3_RESULTS)/recovered/5_route.sdc $(L3_RESULTS)/recovered/6_1_fill.sdc $(L3_ECO_RESULTS)/
+	cp $(L3_ECO_CHAINS_FILE) $(L3_ECO_CHAINS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_l3.mk) \
+	  WORK_HOME=$(abspath build/l3/flow) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(BACKEND_CORES) FLOW_VARIANT=eco1 \
+	  do-6_final.sdc do-6_report do-gds > $(L3_ECO_STAGE)/flow.log 2>&1 || { tail -20 $(L3_ECO_STAGE)/flow.log; exit 1; }
+	mkdir -p $(L3_ECO_FINAL_DIR)
+	ODB_FILE=$(L3_ECO_ODB) DEF_FILE=$(L3_ECO_DEF) $(PNR_SCRIPT) flow/write_def.tcl > $(L3_ECO_STAGE)/write_def.log 2>&1
+	cp $(L3_ECO_RESULTS)/6_final.gds $(L3_ECO_GDS)
+
+l3-eco: $(L3_ECO_GDS)
+
+# Equivalence of the ECO'd layout with the patched source's synthesis,
+# register by register with scan_en held low
+L3_ECO_EQUIVALENCE_DIR := $(L3_ECO)/equivalence
+
+define l3_eco_equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	DESIGN_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" VERILOG_FILE=$(L3_ECO_SYNTH) \
+	  NETLIST_FILE=$(1)/in/synthesized.v $(PNR_SCRIPT) flow/write_netlist.tcl > $(1)/netlists.log 2>&1
+	$(2) NETLIST_FILE=$(1)/in/placed.v $(PNR_SCRIPT) flow/write_netlist.tcl >> $(1)/netlists.log 2>&1
+	echo "$$LAYOUT_JOB" > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE) > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(1)/run.log
+endef
+
+.PHONY: l3-eco-equivalence l3-eco-ci
+
+l3-eco-equivalence: $(L3_ECO_GDS) $(L3_ECO_SYNTH)
+	$(call l3_eco_equivalence,$(L3_ECO_EQUIVALENCE_DIR),ODB_FILE=$(L3_ECO_ODB))
+
+# In CI the patch is derived on the placed derivative, whose spares are
+# those of the release, and the patched netlist is proved equal to the
+# patched source's synthesis. A change to the patch or the source that the
+# spares cannot take fails here first.
+L3_ECO_CI_DIR := $(L3_ECO)/ci
+L3_PLACED_DEF := $(L3_RESULTS)/base/3_3_place_gp.def
+L3_PLACED_ODB := $(L3_RESULTS)/base/3_3_place_gp.odb
+
+l3-eco-ci: $(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH)
+	$(MAKE) place GRADE=l3
+	rm -rf $(L3_ECO_CI_DIR)
+	mkdir -p $(L3_ECO_CI_DIR)
+	ODB_FILE=$(L3_PLACED_ODB) NETLIST_FILE=$(L3_ECO_CI_DIR)/placed.v $(PNR_SCRIPT) flow/write_netlist.tcl \
+	  > $(L3_ECO_CI_DIR)/netlist.log 2>&1
+	$(MAKE) spare-table GRADE=l3 CHECK_DEF=$(L3_PLACED_DEF) CHECKS_DIR=$(L3_ECO_CI_DIR)
+	$(subst --net-slack $(L3_NET_SLACK) ,,$(subst --spares $(L3_SPARE_TABLE),--spares $(L3_ECO_CI_DIR)/spare_cells_3_3_place_gp.tsv,$(L3_ECO_MAP))) \
+	  --layout $(L3_ECO_CI_DIR)/placed.v --def $(L3_PLACED_DEF) --chains $(L3_RESULTS)/base/scan_chains.tsv \
+	  --chains-out $(L3_ECO_CI_DIR)/scan_chains.tsv --work $(L3_ECO_CI_DIR)/solver --patched $(L3_ECO_CI_DIR)/patched.v \
+	  --out $(L3_ECO_CI_DIR)/patch.tcl > $(L3_ECO_CI_DIR)/patch.log 2>&1 || { tail -20 $(L3_ECO_CI_DIR)/patch.log; exit 1; }
+	grep -v -e '^substituted' -e '^joined' $(L3_ECO_CI_DIR)/patch.log
+	$(call l3_eco_equivalence,$(L3_ECO_CI_DIR)/equivalence,DESIGN_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACRO_LEFS="$(MACRO_LEFS)" VERILOG_FILE=$(L3_ECO_CI_DIR)/patched.v)
+
+# Hand-off of release 1.4
+# The release 1.1 hand-off rules, on the ECO'd layout, into a folder of the
+# change's own; its leakage report sets release 1.3's recovered layout
+# beside it. The abstract, both timing models and the spare-cell table, with
+# each spare marked used or free, are committed in views/l3/eco1/, and the
+# gate-level patch goes with the hand-off.
+L3_ECO_HANDOFF_DIR := $(L3_ECO)/handoff
+L3_ECO_VIEWS_DIR   := views/l3/eco1
+L3_ECO_CHECKS      := build/l3/checks/eco1
+L3_ECO_SPARE_CELLS := $(L3_ECO_CHECKS)/spare_cells_$(TOP).tsv
+L3_ECO_HANDOFF = $(MAKE) -o $(L3_ECO_GDS) GRADE=l3 HANDOFF_DIR=$(L3_ECO_HANDOFF_DIR) STAMPS=$(L3_ECO)/stamps/handoff \
+  RESULTS=$(L3_RESULTS)/recovered RECOVERED_RESULTS=$(L3_ECO_RESULTS) RECOVERED_ODB=$(L3_ECO_ODB) RECOVERED_GDS=$(L3_ECO_GDS) \
+  VIEW_NOTE="Generated by make l3-eco-handoff (flow/handoff.tcl) from the clamp count ECO of $(TOP)_l3, release 1.4; do not edit" \
+  LEAKAGE_BEFORE_TITLE="Recovered layout of release 1.3" LEAKAGE_AFTER_TITLE="Layout of release 1.4 with the clamp count (hand-off)"
+
+.PHONY: l3-eco-handoff l3-eco-views l3-eco-abstract l3-eco-spare-table
+
+l3-eco-handoff: $(L3_ECO_GDS)
+	$(L3_ECO_HANDOFF) handoff
+	cp $(L3_ECO_PATCH_FILE) $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3_gate_patch.tcl
+
+l3-eco-spare-table: $(L3_ECO_GDS)
+	$(MAKE) spare-table GRADE=l3 SPARE_STATE=1 CHECK_DEF=$(L3_ECO_DEF) CHECKS_DIR=$(L3_ECO_CHECKS)
+
+l3-eco-views: l3-eco-handoff l3-eco-spare-table
+	mkdir -p $(L3_ECO_VIEWS_DIR)
+	cp $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3.lef $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3_ss.lib $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3_ff.lib \
+	  $(L3_ECO_VIEWS_DIR)/
+	cp $(L3_ECO_SPARE_CELLS) $(L3_ECO_VIEWS_DIR)/$(TOP)_l3_spare_cells.tsv
+
+# The abstract must have release 1.3's outline and pins.
+l3-eco-abstract: l3-eco-handoff
+	python3 scripts/compare_abstracts.py views/l3/$(TOP)_l3.lef $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3.lef
+
+# Checks of the ECO'd layout
+# The routed table is written with each spare's state, used or free, and
+# the checks then skip the free spares of that table alone. The committed
+# table must equal it.
+.PHONY: l3-eco-checks
+
+l3-eco-checks: l3-eco-spare-table
+	$(MAKE) -o $(L3_ECO_GDS) checks spares-fails GRADE=l3 SPARE_STATE=1 SPARE_CELLS=$(L3_ECO_SPARE_CELLS) \
+	  CHECK_NETLIST=$(L3_ECO_RESULTS)/6_final.v CHECK_DEF=$(L3_ECO_DEF) CHECK_SPEF=$(L3_ECO_RESULTS)/6_final.spef \
+	  CHECK_SYNTH=$(L3_ECO_SYNTH) CHECK_DESIGN=design_l3_eco1.json SCAN_CHAINS=$(L3_ECO_CHAINS) CHECKS_DIR=$(L3_ECO_CHECKS) \
+	  SPARES_BAD=$(L3_ECO_CHECKS)/spares_fails
+	cmp $(L3_ECO_VIEWS_DIR)/$(TOP)_l3_spare_cells.tsv $(L3_ECO_SPARE_CELLS) \
+	  || { echo "the committed spare-cell table differs from the ECO'd layout's: make l3-eco-views"; exit 1; }
+	$(MAKE) l3-eco-src-fails l3-eco-start-fails
+	$(MAKE) count-bench COUNT_BENCH_RTL=$(L3_ECO_SRC)/rtl COUNT_BENCH_DIR=$(L3_ECO)/count_bench
+
+# Sign-off of release 1.4
+# Release 1.3's derivative is rebuilt and held to its digests, the patch is
+# derived again and held to the committed one, the ECO is made, and the
+# ECO'd layout is proved equal to the patched source and signed off with its
+# hand-off views and the project's own checks.
+.PHONY: signoff-release-1.3 signoff-release-1.4
+
+signoff-release-1.4:
+	$(MAKE) -j1 l3-eco-src
+	$(MAKE) -j1 l3-eco
+	$(MAKE) -j1 l3-eco-equivalence l3-eco-handoff l3-eco-abstract
+	signoff run signoff/$(TOP)_l3_eco1.toml $(SIGNOFF_ARGS)
+	$(MAKE) -j1 l3-eco-checks
+
+signoff-release-1.3:
+	$(MAKE) -j1 eco-src l3-src
+	$(MAKE) -j2 --output-sync=target signoff-release-1.2 l3-handoff
+	$(MAKE) -j2 --output-sync=target l3-signoff-closed l3-signoff-recovered
+	$(MAKE) -j1 level-checks GRADE=l3

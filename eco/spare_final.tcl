@@ -1,0 +1,11 @@
+# The patched layout with the new nets' wiring, from DEF into a database
+# for the flow's final stage
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_def $::env(DEF_FILE)
+write_db $::env(OUTPUT_ODB)
