@@ -211,11 +211,19 @@ def accumulate(acc, value):
     return to_signed(acc + value, ACC_BITS)
 
 
-def gray_level(acc, gain, offset):
+def gray_unclamped(acc, gain, offset):
     check_range("sum", acc, ACC_BITS, True)
     check_range("gain", gain, 16, False)
     check_range("offset", offset, 13, True)
-    return clamp((acc * gain + 2**17) // 2**18 + offset, 0, GRAY_MAX)
+    return (acc * gain + 2**17) // 2**18 + offset
+
+
+def gray_level(acc, gain, offset):
+    return clamp(gray_unclamped(acc, gain, offset), 0, GRAY_MAX)
+
+
+def gray_clamped(acc, gain, offset):
+    return not 0 <= gray_unclamped(acc, gain, offset) <= GRAY_MAX
 
 
 # Tiles
@@ -245,6 +253,20 @@ def render_sums(records, tables, lanes=4):
     return sums
 
 
+# Every slot of every pass, including the lanes of the last pass that hold
+# no pixel. Those lanes still sum their records at the positions that the
+# slot number gives (row 8 with three lanes), and their results are dropped.
+def slot_sums(records, tables, lanes=4):
+    slots = []
+    for index in range(len(pass_pixels(lanes))):
+        for lane in range(lanes):
+            acc = 0
+            for record in records:
+                acc = accumulate(acc, term(record, tables, lanes * index + lane))
+            slots.append(acc)
+    return slots
+
+
 def pack_beats(grays):
     beats = []
     for beat in range(BEATS):
@@ -260,6 +282,7 @@ class TileResult(NamedTuple):
     sums: list
     grays: list
     overlong: bool
+    clamped: bool
 
 
 def render_tile(records, tables, gain, offset, lanes=4):
@@ -271,10 +294,12 @@ def render_tile(records, tables, gain, offset, lanes=4):
     if records:
         sums = render_sums(records, tables, lanes)
         grays = [gray_level(acc, gain, offset) for acc in sums]
+        clamped = any(gray_clamped(acc, gain, offset) for acc in sums)
     else:
         sums = [0] * PIXELS
         grays = [clamp(offset, 0, GRAY_MAX)] * PIXELS
-    return TileResult(pack_beats(grays), sums, grays, overlong)
+        clamped = not 0 <= offset <= GRAY_MAX
+    return TileResult(pack_beats(grays), sums, grays, overlong, clamped)
 
 
 def render_tile_both_lanes(records, tables, gain, offset):
@@ -292,6 +317,7 @@ class StreamResult(NamedTuple):
     pix_beats: list
     tiles: list
     overlong_tiles: int
+    clamped_tiles: int
 
 
 def tile_items(tile):
@@ -323,7 +349,8 @@ def stream_beats(tiles, tables, gain, offset, lanes=4):
             pix_beats.append((data, int(beat == BEATS - 1)))
         results.append(result)
     overlong_tiles = sum(result.overlong for result in results)
-    return StreamResult(edge_beats, pix_beats, results, overlong_tiles)
+    clamped_tiles = sum(result.clamped for result in results)
+    return StreamResult(edge_beats, pix_beats, results, overlong_tiles, clamped_tiles)
 
 
 # Tile count (release 1.2)
@@ -333,3 +360,33 @@ COUNT_BITS = 32
 def tile_count(start, pix_beats):
     """TILE_COUNT after a stream of (data, last) pixel beats, from a written or reset value."""
     return (start + sum(last for _, last in pix_beats)) % (1 << COUNT_BITS)
+
+
+# Clamp count (release 1.4, three lanes)
+CLAMP_COUNT_MAX = 0xFFFF
+
+
+def clamp_count(start, tiles):
+    """CLAMP_COUNT after tiles given by their results, from a cleared or reset value."""
+    return min(start + sum(result.clamped for result in tiles), CLAMP_COUNT_MAX)
+
+
+class ClampRegister:
+    """STATUS.CLAMPED and CLAMP_COUNT, one clk cycle at a time."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.clamped = False
+        self.count = 0
+
+    # A clear and a counted tile in one cycle: the clear acts first.
+    def cycle(self, tile_clamped=False, clear=False):
+        if clear:
+            self.clamped = False
+            self.count = 0
+        if tile_clamped:
+            self.clamped = True
+            self.count = min(self.count + 1, CLAMP_COUNT_MAX)
+        return self.clamped, self.count

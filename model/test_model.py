@@ -449,10 +449,6 @@ class StreamTest(unittest.TestCase):
             model.stream_beats([[EMPTY, record()]], constant_tables(0), 16, 0)
 
 
-if __name__ == "__main__":
-    unittest.main()
-
-
 class TileCountTest(unittest.TestCase):
     def test_counts_last_beats_and_wraps(self):
         beats = [(0, 0)] * 15 + [(0, 1)]
@@ -462,3 +458,93 @@ class TileCountTest(unittest.TestCase):
     def test_empty_tiles_count(self):
         stream = model.stream_beats([EMPTY, EMPTY], Tables(), 16, 0)
         self.assertEqual(model.tile_count(7, stream.pix_beats), 9)
+
+
+class ClampCountTest(unittest.TestCase):
+    def test_levels_at_the_ends_are_not_clamped(self):
+        cases = [
+            (0, 16, 0, False),
+            (0, 16, 4095, False),
+            (0, 16, -1, True),
+            (0, 16, -4096, True),
+            (ONE, 64000, 95, False),
+            (ONE, 64000, 96, True),
+            (ONE, 64000, -4000, False),
+            (ONE, 64000, -4001, True),
+            (ONE // 2 - 1, 16, -1, True),
+            (ONE // 2, 16, -1, False),
+        ]
+        for acc, gain, offset, clamped in cases:
+            self.assertEqual(model.gray_clamped(acc, gain, offset), clamped, (acc, gain, offset))
+
+    def test_tile_flag(self):
+        tables = constant_tables(ONE)
+        self.assertFalse(model.render_tile([record()], tables, 64000, 95).clamped)
+        self.assertTrue(model.render_tile([record()], tables, 64000, 96).clamped)
+        self.assertTrue(model.render_tile([record(sign=1)], tables, 16, 0).clamped)
+
+    # 1.0 at id 8 and above, 0 below: an edge along x through the centres of row 7 gives 1.0 to that row alone
+    def test_one_pixel_row(self):
+        tables = Tables(lambda angle_bin, d_index, t_index: ONE if d_index >= 8 else 0)
+        edge = record(ex=0, ey=7 * 256 + 128, ux=1024)
+        result = model.render_tile([edge], tables, 16, 4095)
+        self.assertEqual(result.sums, [0] * 56 + [ONE] * 8)
+        self.assertTrue(result.clamped)
+        self.assertFalse(model.render_tile([edge], tables, 16, 4094).clamped)
+
+    def test_empty_tiles(self):
+        for offset, clamped in ((0, False), (4095, False), (-1, True), (-4096, True), (1234, False)):
+            self.assertEqual(model.render_tile([], Tables(), 16, offset).clamped, clamped, offset)
+
+    # Row 8 lies below the tile: only the two spare lanes of the last pass reach it
+    def test_last_pass_spare_lanes(self):
+        tables = Tables(lambda angle_bin, d_index, t_index: ONE if d_index >= 8 else 0)
+        edge = record(ex=0, ey=8 * 256 + 128, ux=1024)
+        slots = model.slot_sums([edge], tables, lanes=3)
+        self.assertEqual(len(slots), 66)
+        self.assertEqual(slots[64:], [ONE, ONE])
+        self.assertEqual(slots[:64], [0] * 64)
+        self.assertEqual(slots[:64], model.render_sums([edge], tables, lanes=3))
+        self.assertTrue(model.gray_clamped(slots[64], 16, 4095))
+        self.assertFalse(model.render_tile([edge], tables, 16, 4095).clamped)
+
+    def test_four_lanes_have_no_spare_slot(self):
+        self.assertEqual(len(model.slot_sums([record()], constant_tables(1), lanes=4)), 64)
+
+    def test_count_saturates(self):
+        clamped = model.render_tile([], Tables(), 16, -1)
+        clear = model.render_tile([], Tables(), 16, 0)
+        self.assertEqual(model.clamp_count(0, [clamped, clear, clamped]), 2)
+        self.assertEqual(model.clamp_count(0xFFFE, [clamped] * 3), 0xFFFF)
+        self.assertEqual(model.clamp_count(0xFFFF, [clear]), 0xFFFF)
+
+    def test_stream_counts_clamped_tiles(self):
+        stream = model.stream_beats([EMPTY, [record()], EMPTY], constant_tables(ONE), 16, -1)
+        self.assertEqual(stream.clamped_tiles, 2)
+        self.assertEqual([tile.clamped for tile in stream.tiles], [True, False, True])
+
+    def test_register(self):
+        register = model.ClampRegister()
+        self.assertEqual(register.cycle(), (False, 0))
+        self.assertEqual(register.cycle(tile_clamped=True), (True, 1))
+        self.assertEqual(register.cycle(), (True, 1))
+        self.assertEqual(register.cycle(clear=True), (False, 0))
+        self.assertEqual(register.cycle(clear=True), (False, 0))
+
+    def test_clear_and_count_in_one_cycle(self):
+        register = model.ClampRegister()
+        for _ in range(5):
+            register.cycle(tile_clamped=True)
+        self.assertEqual(register.cycle(tile_clamped=True, clear=True), (True, 1))
+
+    def test_register_saturates_and_resets(self):
+        register = model.ClampRegister()
+        for _ in range(0x10001):
+            register.cycle(tile_clamped=True)
+        self.assertEqual((register.clamped, register.count), (True, 0xFFFF))
+        register.reset()
+        self.assertEqual((register.clamped, register.count), (False, 0))
+
+
+if __name__ == "__main__":
+    unittest.main()
