@@ -16,7 +16,8 @@ sign-off of the closed layout from a clean checkout, r06 the leakage
 recovery, and r07 the release run of both. Runs r09 and r10 are the
 closure and the recovery of the 1.25 GHz grade, and r11 the release run of
 both grades. Rows 16 to 20 cover the tile-counter ECO (runs r13 to r15),
-and rows 21 to 24 the three-lane derivative (runs r16 to r19).
+rows 21 to 24 the three-lane derivative (runs r16 to r19), and rows 25 to
+28 the clamp count of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +368,89 @@ finding before the derivative was built.
        (``views/l3/halfbeak_l3_spare_cells.tsv``, ``make spare-table
        GRADE=l3`` on both routed layouts, failing on a table with one
        master changed); the integration notes (r18)
+
+Review of the clamp count
+=========================
+
+The plan's section on the clamp count was reviewed against the released
+project (register map, register bus block, output stage, the tile
+counter's patch, the spare-cell table, the derivative's configurations, run
+records and integration notes), looking for faults in operation, at limits
+and mode changes, and against the budgets. Cases were worked by hand;
+nothing was run. The plan was corrected for each finding before the change
+was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 7 34 34
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The tile-end pulse sits behind the flag's clock gate and does not
+       fall. With three lanes and E = 5, pass 21 is in O3 in cycle t and
+       sets the pulse at t+1, but the flag's gate opens again only with the
+       next O3 result at t+5, so the count's gate sees the pulse for 5
+       cycles and counts 5. After the last tile no result comes and the
+       pulse stays high, and ``CLAMP_COUNT`` reaches 0xFFFF in about 58 us.
+       With the ``STATUS`` clear in the flag's enable, a clamp in pass 3 and
+       a clear in pass 10 lose the tile.
+     - high
+     - A register that must fall one cycle after it rises is on a gate
+       enabled by its next value or its own output, or on an ungated leaf.
+       The tile's flag is cleared only at the tile's end and by the core
+       reset.
+     - Bench runs of the clamp count with ``+lanes=3``: one clamped tile
+       and then ``RUN`` low (the count reads 1 and stays 1), a clear in
+       mid-tile, and back-to-back clamped tiles; ``equiv`` of
+       ``halfbeak_l3_eco1``, with the clock gates proved as enables;
+       four-state reset simulation of the ECO'd netlist
+   * - 26
+     - A count of the tiles sent since the last clear breaks when a clear
+       meets counted beats in the FIFO. With ``OFFSET`` = -1, ``RUN`` = 1
+       and ``pix_tready`` low, one empty tile passes O3 and is counted while
+       its 16 beats wait in the FIFO. A ``STATUS`` write of 0x4 clears the
+       count, the beats leave, and ``IDLE`` reads 1 with ``CLAMP_COUNT`` = 0
+       where that rule gives 1.
+     - medium
+     - The count is defined where a tile's last pixel is computed. It holds
+       the tiles computed after the last clear or core reset, and equals
+       the tiles sent only when no clear was written while ``IDLE`` was 0
+       (interface specification, Registers).
+     - Bench run of this sequence with ``+lanes=3``, checked against the
+       specification's rule
+   * - 27
+     - A count mapped by function misses setup on the RVT spares, and the
+       register bus block's island has too few XORs. A 16-bit saturating
+       ripple increment is about 16 levels. Release 1.2's trials took about
+       1.1 ns for 15 levels of RVT logic with wires, against 862 ps, and a
+       metal-only change cannot lower the Vt. Bits 1 to 15 need 15 XOR-type
+       cells where the island has 10. XORs built from NAND2 need 20 of its
+       16 NAND2, and the output stage's island lies 132 um away, about
+       49 ps of wire a leg and three legs a bit.
+     - medium
+     - The difference is synthesized against the exact spare masters and
+       their places. The count takes its carries in groups of four bits
+       (about 8 levels), and the missing XORs are built from AO22 or AOI22
+       with the flops' QN. Each island's supply is tallied before the patch
+       is fixed.
+     - ``slack`` of ``halfbeak_l3_eco1`` at SS; the spare tally in the
+       plan's section "Clamp count (release 1.4)"; the spare-cell table of
+       the ECO'd layout
+   * - 28
+     - The nearest chain can be the ``pclk`` chain, whose hops into ``clk``
+       flops nothing times for hold. The register bus block's island sits
+       beside the 85 ``pclk`` flops of chain 15. A clamp flop stitched after
+       one of them gets ``pclk`` at 44.5 ps at FF and its own clock at about
+       172 ps, so the hop misses hold by about 110 ps. The constraints cut
+       hold between ``pclk`` and ``clk`` in both modes, so sign-off passes
+       it, and the scan flush simulation has no delays and passes it too.
+     - medium
+     - Used flops are stitched only into ``clk`` chains, at a hop whose
+       neighbour shares their leaf, and each chain keeps one clock.
+     - The chain table of the ECO'd layout, checked for one clock a chain;
+       scan flush; ``slack`` of ``halfbeak_l3_eco1`` for hold in ``shift``
+       at FF

@@ -253,9 +253,10 @@ writes.
      - bit 0 ``RUN``: 1 lets the engine take new tiles
    * - 0x004
      - ``STATUS``
-     - RO, bit 1 W1C
+     - RO, bits 2:1 W1C
      - 0x1
-     - bit 0 ``IDLE``; bit 1 ``OVERLONG``, sticky
+     - bit 0 ``IDLE``; bit 1 ``OVERLONG``, sticky; bit 2 ``CLAMPED``,
+       sticky (three-lane engine, release 1.4)
    * - 0x008
      - ``OVERLONG_COUNT``
      - RO
@@ -281,6 +282,12 @@ writes.
      - RO, W idle only
      - 0
      - bits 31:0, tiles sent, wrapping (release 1.2)
+   * - 0x01C
+     - ``CLAMP_COUNT``
+     - RO
+     - 0
+     - bits 15:0, clamped tiles, saturating at 0xFFFF (three-lane engine,
+       release 1.4)
    * - 0x020
      - ``TABLE_ADDR``
      - RW, idle only
@@ -319,6 +326,35 @@ software clears the count by writing 0 to a stopped engine. The register is
 new in release 1.2. Release 1.1 has no register at 0x018 and answers an
 access there with ``apb_pslverr``.
 
+``CLAMP_COUNT`` counts the tiles in which at least one pixel was clamped,
+which is when ``floor((acc * GAIN + 2^17) / 2^18) + OFFSET`` lies below 0 or
+above 4095. ``STATUS.CLAMPED`` is set when a tile is counted and stays set.
+Writing 1 to ``CLAMPED`` clears it and ``CLAMP_COUNT``. Both can be read at
+any time. Empty tiles follow the same rule. Each of their pixels is
+``clamp(OFFSET, 0, 4095)``, so an empty tile is counted when ``OFFSET`` is
+negative. With three lanes a tile is rendered in 22 passes of three pixel
+slots, 66 slots for 64 pixels. Lanes 1 and 2 of the last pass hold no pixel
+and are not counted, whatever their sums.
+
+A tile is counted where the output stage computes its last pixel, ahead of
+the output FIFO: the count moves three ``clk`` cycles after that pixel is
+computed, no later than the cycle in which the tile's last beat can be
+accepted at the pixel port. A read while tiles are in flight can
+therefore run ahead of the pixel stream by the tiles whose beats still wait
+in the FIFO, which holds 32 beats. The count holds the tiles whose last
+pixel was computed after the last clear or core reset. Unless that clear
+was written while ``STATUS.IDLE`` was 0, it equals the number of clamped
+tiles sent since the clear or reset. The clamps of a tile are gathered in a
+flag that is cleared at the end of the tile and by a core reset, not by the
+``STATUS`` write, so a clear in mid-tile loses no tile.
+
+``CLAMP_COUNT`` is new in release 1.4 and exists in the three-lane engine
+only. Before release 1.4 an access to 0x01C got ``apb_pslverr``. It now
+gets an error only while the core is in reset, as at any other register,
+and a write is ignored as at every read-only register. The four-lane
+engines (release 1.2) have no clamp count. They still answer an access to
+0x01C with ``apb_pslverr``, and their ``STATUS`` bit 2 reads 0.
+
 The macros have no write mask, so a table word is written in two steps. A
 write to ``TABLE_WDATA_LO`` stages the low half. A write to ``TABLE_WDATA_HI``
 then writes ``{PWDATA, TABLE_WDATA_LO}`` to word ``WORD`` of the macro
@@ -332,7 +368,8 @@ writes.
 
 An access gets ``apb_pslverr`` with no effect and read data 0 when:
 
-- its offset is not in the table above;
+- its offset is not in the table above, or it is 0x01C on the four-lane
+  engine;
 - it is to an idle-only register, or it writes ``TILE_COUNT``, while
   ``STATUS.IDLE`` is 0 (it then neither stages, nor writes, nor increments the
   address);
@@ -370,7 +407,8 @@ Where requests meet
    * - APB write or read of ``GAIN``, ``OFFSET`` or a table register while
        the engine is rendering, receiving or sending
      - ``apb_pslverr``, no effect, read data 0
-   * - ``CTRL``, ``STATUS``, ``OVERLONG_COUNT``, ``CONFIG`` while rendering
+   * - ``CTRL``, ``STATUS``, ``OVERLONG_COUNT``, ``CONFIG``,
+       ``CLAMP_COUNT`` while rendering
      - carried out normally
    * - ``TILE_COUNT`` read while tiles are sent
      - returns the count in the ``clk`` cycle in which the access executes,
@@ -392,6 +430,27 @@ Where requests meet
    * - an over-long tile is recorded in the cycle in which a write of 1
        clears ``OVERLONG``
      - the clear acts first: ``OVERLONG`` reads 1 and ``OVERLONG_COUNT`` 1
+   * - a clamped tile is counted in the cycle in which a write of 1 clears
+       ``CLAMPED``
+     - the clear acts first, as for ``OVERLONG``: ``CLAMPED`` reads 1 and
+       ``CLAMP_COUNT`` 1
+   * - ``CLAMPED`` cleared while tiles are in flight or their beats wait in
+       the output FIFO
+     - the clear also removes tiles that were counted but whose beats have
+       not been sent. For example, with ``OFFSET`` = -1, ``RUN`` = 1 and
+       ``pix_tready`` low, one empty tile is counted (``CLAMP_COUNT`` reads
+       1) while its 16 beats wait. A ``STATUS`` write of 0x4 clears the
+       count. Once ``pix_tready`` rises and ``RUN`` is cleared, the beats
+       leave and ``IDLE`` reads 1 with ``CLAMP_COUNT`` = 0
+   * - ``CLAMPED`` cleared in mid-tile
+     - the tile's flag is kept, and the tile is counted at its end if a
+       pixel was clamped before the clear or after it
+   * - ``CLAMP_COUNT`` read while tiles flow
+     - returns the count in the ``clk`` cycle in which the access executes.
+       Unless the last clear was written while ``IDLE`` was 0, the count is
+       at least the number of clamped tiles whose last beat was accepted
+       before the access phase began, and at most two more than the number
+       accepted before ``apb_pready`` rose
    * - empty tile between two tiles, with or without back-pressure
      - its 16 beats leave after the previous tile's and before the next
        tile's; nothing is lost
@@ -422,7 +481,8 @@ two cycles inside.
        the core is released. Edge buffers are emptied, a tile in flight is
        dropped, the output FIFO is flushed. ``CTRL``, ``GAIN``, ``OFFSET``,
        ``TABLE_ADDR``, the staging and holding registers, ``OVERLONG``,
-       ``OVERLONG_COUNT`` and ``TILE_COUNT`` return to their reset values; the tables keep
+       ``OVERLONG_COUNT``, ``TILE_COUNT``, ``CLAMPED`` and ``CLAMP_COUNT``
+       return to their reset values; the tables keep
        their contents. APB accesses that meet the core in reset end with
        ``apb_pslverr`` and no effect; none hangs, and no write that was done
        is reported as failed. After release ``RUN`` is 0, so the engine takes
@@ -458,9 +518,9 @@ Three-lane engine
 =================
 
 Release 1.3 adds ``halfbeak_l3``, the engine built with three lanes as a
-block of its own. Its ports, clocks, modes, port budgets, register map,
-reset values and test mode are those above; what software and the chip
-see differently is this:
+block of its own, and release 1.4 adds the clamp count to it. Its ports,
+clocks, modes, port budgets, register map, reset values and test mode are
+those above; what software and the chip see differently is this:
 
 - ``CONFIG.LANES`` reads 3;
 - a table write still writes its word in every lane, now three;
@@ -471,6 +531,8 @@ see differently is this:
   overhead beyond 22E is at most 29 cycles; the engine sends the same
   pixels, four to a beat;
 - ``TILE_COUNT`` counts as in the four-lane engine;
+- from release 1.4, ``STATUS.CLAMPED`` and ``CLAMP_COUNT`` count clamped
+  tiles, with the last pass's lanes 1 and 2 left out;
 - the 16 scan chains are shorter, and the chain list is written with its
   layout; the spare cells of its layout are in no chain (the integration
   notes list them).
