@@ -1584,7 +1584,7 @@ l3-eco-checks: l3-eco-spare-table
 signoff-release-1.4:
 	$(MAKE) -j1 l3-eco-src
 	$(MAKE) -j1 l3-eco
-	$(MAKE) -j1 l3-eco-equivalence l3-eco-handoff l3-eco-abstract
+	$(MAKE) -j1 l3-eco-equivalence l3-eco-handoff l3-eco-abstract l3-eco-spare-table
 	signoff run signoff/$(TOP)_l3_eco1.toml $(SIGNOFF_ARGS)
 	$(MAKE) -j1 l3-eco-checks
 
@@ -1593,3 +1593,11 @@ signoff-release-1.3:
 	$(MAKE) -j2 --output-sync=target signoff-release-1.2 l3-handoff
 	$(MAKE) -j2 --output-sync=target l3-signoff-closed l3-signoff-recovered
 	$(MAKE) -j1 level-checks GRADE=l3
+
+# Picture of the ECO'd layout: the spare islands, with the used spares and
+# the change's new nets in the second colour
+.PHONY: l3-eco-picture
+
+l3-eco-picture: l3-eco-spare-table
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(L3_ECO_DEF) PICTURE=doc/$(TOP)_l3_eco1_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPARE_CELLS=$(L3_ECO_SPARE_CELLS) NEW_NETS='eco_n*' openroad -gui -exit flow/picture.tcl

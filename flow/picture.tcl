@@ -16,17 +16,28 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Spare cells, where the design has them, stand out in the first
-# highlight colour.
+# highlight colour; where the table marks them used, the used ones and the
+# nets that the change added stand out in the second.
 if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
   set table [open $::env(SPARE_CELLS)]
   while {[gets $table line] >= 0} {
-    set name [lindex [split $line "\t"] 0]
+    set fields [split $line "\t"]
+    set name [lindex $fields 0]
     if {[string match "#*" $line] || $name eq "name"} {
       continue
     }
-    select -type Inst -name $name -highlight 0
+    if {[lindex $fields 6] eq "used"} {
+      select -type Inst -name $name -highlight 1
+    } else {
+      select -type Inst -name $name -highlight 0
+    }
   }
   close $table
+}
+if {[info exists ::env(NEW_NETS)]} {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  select -type Net -name $::env(NEW_NETS) -highlight 1
 }
 
 set die [[ord::get_db_block] getDieArea]

@@ -255,6 +255,42 @@ def leaf_nets(layout, unit):
     return leaves
 
 
+def port_registers(layout):
+    """Registers that drive an output port or take an input port, through buffers and inverters alone:
+    a later clock would move the block's port timing."""
+    found = set()
+
+    def back(net, depth):
+        driver = layout.drivers.get(net)
+        if driver is None or depth > 4:
+            return
+        master, pins = layout.cells[driver[0]]
+        base = base_name(master)
+        if base in FLOPS:
+            found.add(driver[0])
+        elif base.startswith(("BUF", "INV")):
+            back(pins["A"], depth + 1)
+
+    def forward(net, depth):
+        if depth > 4:
+            return
+        for cell, pin in layout.loads.get(net, []):
+            if cell == "assign":
+                continue
+            master, pins = layout.cells[cell]
+            base = base_name(master)
+            if base in FLOPS and pin == "D":
+                found.add(cell)
+            elif base.startswith(("BUF", "INV")):
+                forward(pins["Y"], depth + 1)
+
+    for port in layout.outputs:
+        back(port, 0)
+    for port in layout.inputs:
+        forward(port, 0)
+    return found
+
+
 def ungated(layout, net):
     """Whether a clock net comes from the clk port through buffers and inverters alone."""
     for _ in range(64):
@@ -638,6 +674,7 @@ def main():
     # unit that asks for it, the island's clock buffer after the gate
     gates = [cell for cell in cells if base_name(cell[1]) in CLOCK_GATES]
     mapper.assign(gates, anchors)
+    ports = port_registers(layout)
     buffers = []
     for name, master, pins, purpose in gates:
         unit = SpareMap.unit_of(purpose)
@@ -647,13 +684,15 @@ def main():
         spot = mapper.place[name]
 
         def distance(item):
-            # a leaf whose registers launch paths with little slack would lose it to the later
-            # clock that the gate's load gives them
+            # a leaf of port registers would move the block's port timing, and one whose
+            # registers launch paths with little slack would lose it to the later clock that the
+            # gate's load gives them
             net, (driver, flops) = item
             launch = min((patch.net_slack.get(layout.cells[flop][1].get("QN"), float("inf")) for flop in flops),
                          default=float("inf"))
             point = mapper.where(driver)
-            return (launch < options.leaf_margin, abs(point[0] - spot[0]) + abs(point[1] - spot[1]), net)
+            return (any(flop in ports for flop in flops), launch < options.leaf_margin,
+                    abs(point[0] - spot[0]) + abs(point[1] - spot[1]), net)
         leaf = min(leaves.items(), key=distance)[0]
         pins["CLK"] = leaf
         sinks = sum(1 for _, m, p, _ in cells if base_name(m) in FLOPS and p.get("CLK") == pins["GCLK"])
