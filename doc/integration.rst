@@ -549,6 +549,80 @@ What an island can take:
 - ``edge_in``, ``sequencer`` and each lane: a fix of a few gates in a
   condition or an enable, or a state of up to four bits behind one gate.
 
+Release 1.4: the clamp count
+============================
+
+Release 1.4 changes ``halfbeak_l3`` alone, in metal only, on the spare
+cells of release 1.3's recovered layout, and hands it over as
+``halfbeak_l3_eco1`` (``signoff/halfbeak_l3_eco1.toml``, run r22); its
+views are ``views/l3/eco1/``. The four-lane engines stay release 1.2's.
+
+What firmware sees
+------------------
+
+``STATUS`` bit 2 ``CLAMPED`` and ``CLAMP_COUNT`` at 0x01C, as the interface
+specification gives them: the number of tiles with a clamped pixel,
+saturating at 0xFFFF, counted as the output stage computes each tile's last
+pixel, and cleared with ``CLAMPED`` by a write of 1 to ``STATUS`` bit 2. An
+access to 0x01C no longer gets ``apb_pslverr`` unless the core is in reset.
+Every other register, the ports, the pins, the clocks and the modes are
+release 1.3's. A nonzero count after a run means that ``GAIN`` or ``OFFSET``
+is set wrong for the layer or a table is corrupt; the comparator's defects
+of those tiles are then suspect. Software that clears the count while the
+engine runs should read it only once ``STATUS.IDLE`` is 1 again if it
+wants the tiles sent since the clear.
+
+Masks
+-----
+
+Only wires and vias changed: M1 (pin access and via landings) to M7 and
+the vias V1 to V6. The base layers, the M8/M9 grid and the vias between
+them are release 1.3's, which sign-off holds (``[frozen]`` ``base_layers``,
+``placement`` and the layers M8, M9 and V8). A chip that has taped out
+release 1.3's derivative makes the masks M1 to M7 and V1 to V6 again.
+
+Timing models
+-------------
+
+The abstract's outline and pins equal release 1.3's (``make
+l3-eco-abstract``). In the timing models the clock's longest tree path
+grows by 43 ps at SS and 21 ps at FF, since the used spare flops hang on
+spare clock gates below their leaves, and the block's minimum period by
+19 ps at SS, from its worst internal path. At the tables' first points the
+``pix_`` and ``edge_`` arcs move by less than 1 ps. The APB side moves
+most, since the register bus block's island lies beside the APB logic and
+its new wires run among it: ``apb_prdata`` clock-to-output by up to 14 ps
+at SS (6 ps at FF) and the setup of ``apb_psel`` and ``apb_penable`` by up
+to 8 ps, against the 10 ns ``pclk``; the setup of ``presetn`` and
+``scan_in`` falls by up to 12 ps. A top that was timed with release 1.3's
+models must be timed again with release 1.4's.
+
+What the spare pool still holds
+-------------------------------
+
+The change used 239 spares: the register bus block's island all but 18
+flops, 6 XOR2 and an AO21, and 22 gates of the sequencer's and the record
+input's islands; the output stage's island 6 flops, 2 clock gates and 23
+gates; lane 1's island all its flops and its clock gate and 13 gates.
+``views/l3/eco1/halfbeak_l3_spare_cells.tsv`` marks each spare used or
+free. What is left:
+
+- ``out_stage``: 34 flops, a BUFx6f and 127 gates, but no clock gate, so a
+  new register group there must share a leaf with ungated registers or be
+  enabled by a select in its data path. It can take a fix in the output
+  stage or the pixel port of the size of release 1.2's counter by flops.
+- ``csr``: 18 flops and 7 gates, no clock gate: a register bit or two with
+  their read select, using the free islands' gates.
+- ``lane0``, ``lane2`` and ``edge_in``: untouched (``edge_in`` less two
+  gates), each a fix of a few gates or a state of up to four bits behind
+  its own clock gate.
+- ``sequencer``: 4 flops and its clock gate, 4 gates.
+
+The next change that the pool can take is a small fix in the output stage
+or a lane; another register of the register bus block would have to take
+its gates from the lane 0 island, 33 um away, and its clock gate from
+there too.
+
 Estimates
 =========
 

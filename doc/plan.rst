@@ -779,3 +779,204 @@ RVT at 97.8% of the standard cells (97.7% without the 648 spare and tie
 cells, which are all RVT). The drop is 1.07% on ``VDD`` and 1.04% on
 ``VSS`` with 52.5 mW charged at TT, and the bench's tile overhead is 24
 cycles against 22E.
+
+Clamp count (release 1.4)
+=========================
+
+A chip that takes the three-lane engine wants to see how often the output
+stage clamps, since a clamped pixel means that ``GAIN`` or ``OFFSET`` is
+wrong for the mask layer or a table is corrupt, and the comparator then
+reports false defects. Release 1.4 adds ``STATUS.CLAMPED`` and
+``CLAMP_COUNT`` at 0x01C to ``halfbeak_l3`` (the interface specification
+gives their function) and makes the change as a chip makes it once its base
+layers are committed: in metal only, on the spare cells of release 1.3's
+recovered layout. No cell is added, removed, moved, resized or swapped in
+Vt, and fill, taps and ties stay. The four-lane engines do not take it.
+
+Function in the gates
+---------------------
+
+In the output stage each lane's clamp (the sum below 0 or above 4095) is a
+kept net beside the gray level's select. The three selects are taken into
+registers a cycle after O4, with lanes 1 and 2 masked in the last of the
+22 passes, and a tile's flag gathers them until the tile ends. A tile ends
+with its last pass, or with the 16th slot of an empty tile, which a 4-bit
+count of the empty slots in O3 finds, since an empty tile's slots pass O3
+together. At the end the flag, or the last result's clamp, makes a
+one-cycle pulse, and the flag clears; only the tile's end and the core
+reset clear it, so a ``STATUS`` write in mid-tile loses no tile (review row
+25). The pulse crosses the die to the register bus block. There the count
+and the sticky bit sit behind a clock gate that opens for a pulse while
+the count is below 0xFFFF, for a clear and while the core reset is
+asserted; a clear and a pulse in one cycle give 1, as ``OVERLONG`` does.
+The increment takes its carries in 4-bit groups whose terms are kept nets,
+about 8 levels (review row 27). The count and the bit are held inverted,
+since a spare flop has only an inverted output, so that the read data and
+the carries take them without inverters.
+
+The register bus block decodes the count's accesses as it takes the
+request, beside the access word, into four registers of its own (a read of
+the count, a read of ``STATUS``, a clear, and any access to 0x01C), and a
+fifth register marks the execute cycle. The count therefore reads none of
+the late decode of the other registers, whose read and error paths keep
+their released gates: the new read data joins each ``rdata`` bit on the
+early product input of the bit's released AO21, and the error bit's
+override joins the released OA332 in front of ``err`` on its early input
+groups, so that the late inputs of both gain no level.
+
+Source and start
+----------------
+
+``rtl/``, ``tb/``, the tile counter's patch and release 1.3's derivative
+copy stay as released. The change and its tests are ``eco/clamp_count.patch``,
+which make applies after the tile counter's patch and the ``LANES`` = 3
+default to a copy in ``build/l3/eco1/src/`` (``make l3-eco-src``); the step
+stops with a message when the copy differs from release 1.3's derivative
+source in anything but that patch (``make l3-eco-src-fails`` shows it on a
+copy with one blank line more). The patched copy is synthesized twice: as
+the design is built, which is the golden netlist for equivalence and
+sign-off, and on the spare cells' masters alone, from which the patch takes
+its gates.
+
+The start is release 1.3's recovered derivative, rebuilt from committed
+files (``make recover GRADE=l3``) and held to the SHA-256 digests of its
+closed and recovered DEFs that run r20 recorded from a clean rebuild of
+release 1.3's commit, 7a104e8, in ``eco/release_1.3.sha256``. A start that
+differs stops the ECO (``make l3-eco-start``), and ``make
+l3-eco-start-fails`` shows it on a recovered DEF with one cell moved.
+
+Mapping onto the spares
+-----------------------
+
+``scripts/eco_spares.py`` derives the gate-level patch with
+``scripts/eco_patch.py``'s comparison: both netlists simulated on shared
+random register, port and macro values, every register of the two units
+proved unchanged or found changed, and each new or changed register's cone
+copied from the synthesis on the spare masters down to the first nets that
+the layout already has, each such net proved equal by the solver. Among
+equal released nets it reads those with at least 60 ps of setup slack in
+the recovered layout first, and the nearest. Each new cell then takes a
+free spare of its master, nearest the cells that it joins, in its unit's
+own island first: the register bus block's logic in its island, then the
+sequencer's, the record input's and lane 0's; the output stage's in its
+own, except the clamp-select registers, which go to lane 1's island,
+nearest the selects. Where an island has no spare of a master left, a
+spare of another master does the function (an AO21 is an AO22 with its B
+pins joined, an AND2 an AO21 with its B pin left tied, an inverter a NAND2
+with its inputs joined), and last the complement with an inverter. Spare
+buffers drive each new net that crosses to another island or has more than
+eight loads, and each released net that an island reads twice or more.
+``spare_csr_152`` stays free: beside a tie cell, its pins could not be
+reached for two of the patch's nets (run r21). The committed patch,
+``eco/spare_patch_halfbeak_l3.tcl``, lists each used spare with its master,
+island and new connections, and each released pin that moves; ``make
+l3-eco-patch`` derives it again and stops when the two differ.
+
+Tally
+-----
+
+Against the supply of release 1.3's islands the patch uses 239 spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Island
+     - Supply
+     - Used by the patch
+   * - register bus
+     - 40 SDFH, 2 ICG, 1 BUFx6f, 150 gates
+     - 22 SDFH, 2 ICG, 1 BUFx6f, 143 gates (all but 6 XOR2 and 1 AO21)
+   * - output stage
+     - 40 SDFH, 2 ICG, 1 BUFx6f, 150 gates
+     - 6 SDFH, 2 ICG, 23 gates
+   * - lane 1
+     - 4 SDFH, 1 ICG, 24 gates
+     - 4 SDFH, 1 ICG, 13 gates
+   * - sequencer
+     - 4 SDFH, 1 ICG, 24 gates
+     - 20 gates of the register bus block's count
+   * - record input
+     - 4 SDFH, 1 ICG, 24 gates
+     - 2 gates of the same
+   * - lanes 0 and 2
+     - 4 SDFH, 1 ICG, 24 gates each
+     - none
+
+The register bus block's logic needs about 165 gates: the 16-bit count
+with its group carries (XORs built from AO22 and AOI22 where its 10 XOR
+cells ran short), 16 AO22 that join the read data, the decodes, the clear,
+the error override and buffers. Its island's 150 do not take it all, so 22
+gates of the count go to the sequencer's and the record input's islands,
+25 to 40 um away, on paths with several hundred ps to spare. The output
+stage's island keeps 34 flops, a BUFx6f and 127 gates free, enough for a
+change of the size of release 1.2's counter; the register bus block's has
+18 flops and 7 gates left (the integration notes list what each island can
+still take).
+
+Clocks and scan
+---------------
+
+Five used clock gates hang on ungated leaves that clock registers of their
+unit: the register bus block's two on the leaf of its ``err``, ``ack`` and
+state registers, the output stage's two and lane 1's on the leaf of the
+output stage's pass, valid and write pointer registers. A leaf of
+registers that drive or take a port is not taken, since a later clock
+there moves the block's port timing (the output stage's gates first sat on
+the leaf of ``out_beat`` and moved ``pix_tdata``'s clock-to-output by up to
+57 ps, run r21), and a leaf whose registers launch paths with less than
+40 ps of setup slack is taken last, since the gate's load makes their
+clock later (the first choice for lane 1's gate moved the read pointers'
+clock and cost the FIFO's output paths 6 ps, run r21). Each gate's enable
+is its group's own load condition with the core reset (review row 16),
+and the registers that must fall after a cycle (the stage valid, the
+tile-end pulse and the execute marker) have gates that their own outputs
+open (review row 25). The count's 17 registers take the island's BUFx6f
+after their gate, against the clock-pin slew limit (review row 17). The
+gates' test enables and the flops' scan enables take the nearest
+``scan_en`` tree net. Every used flop is stitched by metal into a ``clk``
+chain next to a register of its own leaf and never next to a synchronizer
+(review row 28): 22 into chain 1 after ``u_csr.ack`` and 10 into chain 12
+after ``u_out_stage.beat_count[1]``, so the longest chain grows from 368 to
+389 flops. ``eco/scan_chains_halfbeak_l3_eco1.tsv`` is the chain table,
+which the scan flush checks to hold one clock a chain.
+
+Routing
+-------
+
+The router moves the wires of nets next to the ones that it routes, and
+fixed wires or dont_touch do not stop it, so the stage routes the patch's
+nets in a scratch copy of the layout in which every other net is special
+wiring that the router only avoids (``eco/spare_route.tcl``), and splices
+their wiring back (``scripts/def_splice.py``). The nets routed are the 239
+new nets and the 125 released nets whose pins changed: nets tapped by the
+patch, the ``rdata`` and ``err`` gates' early inputs, the chain hops and
+the spares' tie nets, on M2 to M7 with their M1 pin access, outside the
+keep-out below M6. The masks that change are M1 to M7 and the vias V1 to
+V6; the M8/M9 grid and the vias between them are held by sign-off's
+``[frozen]`` check.
+
+Budget
+------
+
+The recovered layout keeps 11.4 ps of setup at SS on its worst path, and
+the leakage recovery brought every path that it touched to about 10 ps, so
+every tap costs a released path. The clamp selects were the hardest. Each
+lane's select is driven by an OR4 or an AND2 inside a cluster of loads a
+few um across, 15 to 30 um from the nearest island, and its released slack
+is 4.4 to 5.1 ps by the layout's own extraction. A tap adds 2 to 3 fF of
+wire to such a net. Taken straight into the output stage's logic, the
+selects cost the ``o4_beat`` paths 35 ps (run r21); taken into registers
+in lane 1's island, nearer the selects, with one gate in front, they cost
+29.5 ps at most. The paths that then missed start at ``offset_copy``,
+whose value changes only while O3 holds no result (the assertion
+``offset_copy_settles``), so the clamp count's functional constraints give
+those paths two cycles (``constraints/halfbeak_l3_eco1_func.sdc``), and the
+paths from ``o3_scaled`` meet with +2.2 ps. The read path keeps its
+released late inputs; the joins and the new wires beside the last nets of
+the read data cost it up to 10 ps (+2.7 ps left). The reset nets and the
+access decodes are read where they have slack to spare, and the five new
+clock gates make their leaves' clocks up to 70 ps later for registers
+whose paths had that much to spare. Run r22 lists the 642 released
+endpoints whose slack fell by more than 2 ps, by group and cause; all keep
+positive slack.

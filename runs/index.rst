@@ -7,7 +7,8 @@ setup at SS and the worst hold of every corner and mode, against the
 grade's period (889 ps, or 800 ps for the 1.25 GHz grade in runs r08 to
 r10 and for the second figure of runs r12 to r15; runs r16 to r18 are the
 three-lane derivative at 889 ps, and give the closed and the recovered
-layout's figures where there are two) with 27 ps setup
+layout's figures where there are two, and runs r20 to r22 its clamp
+count) with 27 ps setup
 uncertainty and 5% derates. Overflow is the global
 router's count of edges short of tracks, and DRC the router's and the
 kit's deck's markers. Area is the netlist's cell and macro area in um2. A
@@ -185,6 +186,30 @@ typical-only view and are estimates.
      - 0
      - 0
      - as r18 and r14
+   * - r20
+     - clean rebuild of release 1.3's derivative at 7a104e8, digests
+     - +74.7, +11.4
+     - 0
+     - +15.6, +15.6
+     - 0
+     - 0
+     - as r18
+   * - r21
+     - clamp count on the spares, ten attempts at the patch
+     - -684.8 to +2.2
+     - -
+     - +11.1 to +11.2
+     - 0
+     - 0
+     - as r18, spares used
+   * - r22
+     - clamp count, ECO'd layout, whole sign-off (PASS)
+     - +2.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - as r18 (4,193 cells, 5,618 macros)
 
 Records:
 
@@ -231,3 +256,11 @@ Records:
   layouts, its figures, clocks, worst paths beside the placed design and
   release 1.0's, mutants and the project's own checks
 - ``r19_release.rst``: the release run of release 1.3
+- ``r20_l3_release_start.rst``: the clean rebuild of release 1.3's
+  derivative and the digests that the clamp count's ECO starts from
+- ``r21_l3_eco_attempts.rst``: the clamp count's patch on the spares, from
+  the first mapping to the one that met timing, with the failing paths of
+  each attempt
+- ``r22_l3_eco_signoff.rst``: sign-off of the ECO'd layout, the spares
+  used, the nets and masks changed, the released endpoints that lost slack
+  and why, and the project's own checks

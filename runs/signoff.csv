@@ -128,6 +128,28 @@ halfbeak_l3,setup_slack_ns,0.074728
 halfbeak_l3,synth_cells,20969
 halfbeak_l3,timed_endpoints,23643
 halfbeak_l3,wire_length_um,156537
+halfbeak_l3_eco1,bench_cycles,51131
+halfbeak_l3_eco1,bench_idle_end_ns,119468
+halfbeak_l3_eco1,bench_idle_start_ns,117690
+halfbeak_l3_eco1,bench_records,2312
+halfbeak_l3_eco1,bench_tile_overhead_cycles,24
+halfbeak_l3_eco1,bench_tiles,72
+halfbeak_l3_eco1,bench_workload_end_ns,117566
+halfbeak_l3_eco1,bench_workload_start_ns,72112
+halfbeak_l3_eco1,cell_area_um2,4192.61
+halfbeak_l3_eco1,core_area_um2,17881.1
+halfbeak_l3_eco1,die_area_um2,18175.3
+halfbeak_l3_eco1,excepted_endpoints,1232
+halfbeak_l3_eco1,exceptions,21
+halfbeak_l3_eco1,hold_slack_ns,0.011213
+halfbeak_l3_eco1,max_delays_ns,15.889
+halfbeak_l3_eco1,multicycles,3
+halfbeak_l3_eco1,period_ns,0.889
+halfbeak_l3_eco1,power_mw,52.5163
+halfbeak_l3_eco1,setup_slack_ns,0.002249
+halfbeak_l3_eco1,synth_cells,21192
+halfbeak_l3_eco1,timed_endpoints,23781
+halfbeak_l3_eco1,wire_length_um,159978
 halfbeak_l3_recovered,bench_cycles,51131
 halfbeak_l3_recovered,bench_idle_end_ns,119468
 halfbeak_l3_recovered,bench_idle_start_ns,117690
