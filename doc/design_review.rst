@@ -17,7 +17,7 @@ recovery, and r07 the release run of both. Runs r09 and r10 are the
 closure and the recovery of the 1.25 GHz grade, and r11 the release run of
 both grades. Rows 16 to 20 cover the tile-counter ECO (runs r13 to r15),
 rows 21 to 24 the three-lane derivative (runs r16 to r19), and rows 25 to
-28 the clamp count of release 1.4.
+28 the clamp count of release 1.4 (runs r20 to r23).
 
 .. list-table::
    :header-rows: 1
@@ -403,10 +403,11 @@ was made.
        enabled by its next value or its own output, or on an ungated leaf.
        The tile's flag is cleared only at the tile's end and by the core
        reset.
-     - Bench runs of the clamp count with ``+lanes=3``: one clamped tile
-       and then ``RUN`` low (the count reads 1 and stays 1), a clear in
-       mid-tile, and back-to-back clamped tiles; ``equiv`` of
-       ``halfbeak_l3_eco1``, with the clock gates proved as enables;
+     - The bench's ``clamp_count`` run (``+test=clamp_count +lanes=3``):
+       one clamped tile and then ``RUN`` low (the count reads 1 and stays
+       1 after 3,000 cycles), a clear in mid-tile, and back-to-back clamped
+       tiles; ``equiv`` of ``halfbeak_l3_eco1``, with the clock gates proved
+       as enables (r22);
        four-state reset simulation of the ECO'd netlist
    * - 26
      - A count of the tiles sent since the last clear breaks when a clear
@@ -420,7 +421,7 @@ was made.
        the tiles computed after the last clear or core reset, and equals
        the tiles sent only when no clear was written while ``IDLE`` was 0
        (interface specification, Registers).
-     - Bench run of this sequence with ``+lanes=3``, checked against the
+     - The ``clamp_count`` run, this sequence checked against the
        specification's rule
    * - 27
      - A count mapped by function misses setup on the RVT spares, and the
@@ -437,9 +438,9 @@ was made.
        (about 8 levels), and the missing XORs are built from AO22 or AOI22
        with the flops' QN. Each island's supply is tallied before the patch
        is fixed.
-     - ``slack`` of ``halfbeak_l3_eco1`` at SS; the spare tally in the
-       plan's section "Clamp count (release 1.4)"; the spare-cell table of
-       the ECO'd layout
+     - ``slack`` of ``halfbeak_l3_eco1`` at SS (r21, r22); the spare tally
+       in the plan's section "Clamp count (release 1.4)"; the spare-cell
+       table of the ECO'd layout (``views/l3/eco1/``)
    * - 28
      - The nearest chain can be the ``pclk`` chain, whose hops into ``clk``
        flops nothing times for hold. The register bus block's island sits
@@ -451,6 +452,7 @@ was made.
      - medium
      - Used flops are stitched only into ``clk`` chains, at a hop whose
        neighbour shares their leaf, and each chain keeps one clock.
-     - The chain table of the ECO'd layout, checked for one clock a chain;
-       scan flush; ``slack`` of ``halfbeak_l3_eco1`` for hold in ``shift``
-       at FF
+     - The chain table of the ECO'd layout, checked for one clock a chain
+       by the scan flush (failing on a table with a ``pclk`` and a ``clk``
+       flop swapped); scan flush; ``slack`` of ``halfbeak_l3_eco1`` for
+       hold in ``shift`` at FF (r22)

@@ -186,3 +186,39 @@ gives the used spares as a group: 32 flops at 314 to 338 ps at SS (mean
 gates at 268 to 276 ps. The unit bench of ``TILE_COUNT`` passed on the
 patched copy. The committed spare-cell table equals the one of the ECO'd
 layout.
+
+Tests on release 1.3
+====================
+
+The patched testbench was run once on release 1.3's derivative RTL (the
+copy in ``build/l3/src/rtl`` with the patch's testbench). Every one of its
+12 runs failed, since each now ends by checking ``CLAMPED`` and
+``CLAMP_COUNT``; the ``clamp_count`` run began so:
+
+.. code-block:: text
+
+   BENCH FAIL at 290.342 ns: read of 01c got PSLVERR
+   BENCH FAIL at 430.342 ns: write of ffffffff to 01c got PSLVERR
+   BENCH FAIL at 19450.342 ns: STATUS.CLAMPED 0 and CLAMP_COUNT 00000000, expected 1 and 0001
+   BENCH FAIL at 20130.342 ns: STATUS.CLAMPED 0 and CLAMP_COUNT 00000000, expected 1 and 0002
+
+On two broken copies of the patched RTL it failed as well: a tile pulse
+that never falls (``tile_clamped`` out of its gate's enable) read
+``CLAMP_COUNT 00000104, expected 1 and 0001``, and unmasked lanes in the
+last pass read ``CLAMP_COUNT 00000006, expected 1 and 0004``. A third copy,
+in which a clear and a count that meet in one cycle lose the tile, passes:
+the run sweeps a clear across the cycle in which a tile is counted and
+checks that the bit matches the count at every step, but from the ports it
+cannot tell which step is the meeting cycle.
+
+Sign-off's mutants on the patched copy reached 90% (100% of the control
+mutants), 52 drawn. Five lie in the new logic: four were caught (a carry
+bit by ``clamp_count``, ``tile_end`` and ``stage_valid`` by ``order``, and
+the slot counter's gate clock by ``render``), and one survives, which we
+argue is equivalent: the select registers' gate enable stuck at 1. The
+decodes then load in every cycle, but the address, direction and write
+data are held for the whole request, and the decodes are read only in a
+request's execute and response cycles, so every access that completes
+gives the same result. The two other survivors, the reset of
+``empty_done`` and lane 1's ``result_valid`` stuck at 0, lie in released
+logic and are argued as in runs r03 and r18.
