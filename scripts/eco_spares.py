@@ -475,7 +475,7 @@ def buffer_nets(cells, mapper, patch, layout, fanout_limit):
                 continue
             if pin in OUTPUT_PINS:
                 drivers[net] = index
-            elif pin != "SE":
+            elif pin not in ("SE", "CLK"):
                 loads[net].append(("cell", index, pin))
     for index, (cell, pin, old, new) in enumerate(patch.rewired):
         loads[new].append(("move", index, pin))
@@ -680,7 +680,12 @@ def main():
         unit = SpareMap.unit_of(purpose)
         leaves = leaf_nets(layout, unit)
         if not leaves:
-            raise SystemExit(f"no ungated leaf of {unit} to clock {name}")
+            # a placed layout has no tree yet: its registers sit on the clock port's net
+            flops = [cell for cell, pin in layout.loads.get("clk", []) if pin == "CLK" and cell in layout.cells
+                     and register_key(cell).startswith(unit + ".")]
+            if not flops:
+                raise SystemExit(f"no ungated leaf of {unit} to clock {name}")
+            leaves = {"clk": (None, flops)}
         spot = mapper.place[name]
 
         def distance(item):
@@ -690,7 +695,7 @@ def main():
             net, (driver, flops) = item
             launch = min((patch.net_slack.get(layout.cells[flop][1].get("QN"), float("inf")) for flop in flops),
                          default=float("inf"))
-            point = mapper.where(driver)
+            point = mapper.where(driver) if driver else spot
             return (any(flop in ports for flop in flops), launch < options.leaf_margin,
                     abs(point[0] - spot[0]) + abs(point[1] - spot[1]), net)
         leaf = min(leaves.items(), key=distance)[0]
