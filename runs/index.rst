@@ -7,7 +7,7 @@ setup at SS and the worst hold of every corner and mode, against the
 grade's period (889 ps, or 800 ps for the 1.25 GHz grade in runs r08 to
 r10 and for the second figure of runs r12 to r15; runs r16 to r18 are the
 three-lane derivative at 889 ps, and give the closed and the recovered
-layout's figures where there are two, and runs r20 to r22 its clamp
+layout's figures where there are two, and runs r20 to r23 its clamp
 count) with 27 ps setup
 uncertainty and 5% derates. Overflow is the global
 router's count of edges short of tracks, and DRC the router's and the
@@ -210,6 +210,14 @@ typical-only view and are estimates.
      - 0
      - 0
      - as r18 (4,193 cells, 5,618 macros)
+   * - r23
+     - release run of release 1.4 from a clean checkout (PASS)
+     - +2.2
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - as r22
 
 Records:
 
@@ -264,3 +272,4 @@ Records:
 - ``r22_l3_eco_signoff.rst``: sign-off of the ECO'd layout, the spares
   used, the nets and masks changed, the released endpoints that lost slack
   and why, and the project's own checks
+- ``r23_release.rst``: the release run of release 1.4
