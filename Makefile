@@ -1472,12 +1472,14 @@ $(L3_ECO_GDS): $(L3_ECO)/stamps/stage.sum
 	  $(PNR_BACKEND_SCRIPT) eco/spare_final.tcl > $(L3_ECO_STAGE)/final.log 2>&1 || { tail -20 $(L3_ECO_STAGE)/final.log; exit 1; }
 	cp $(L3_RESULTS)/recovered/5_route.sdc $(L3_RESULTS)/recovered/6_1_fill.sdc $(L3_ECO_RESULTS)/
 	cp $(L3_ECO_CHAINS_FILE) $(L3_ECO_CHAINS)
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_l3.mk) \
-	  WORK_HOME=$(abspath build/l3/flow) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(BACKEND_CORES) FLOW_VARIANT=eco1 \
-	  do-6_final.sdc do-6_report do-gds > $(L3_ECO_STAGE)/flow.log 2>&1 || { tail -20 $(L3_ECO_STAGE)/flow.log; exit 1; }
+	$(BACKEND_MAKE) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds > $(L3_ECO_STAGE)/flow.log 2>&1 \
+	  || { tail -20 $(L3_ECO_STAGE)/flow.log; exit 1; }
 	mkdir -p $(L3_ECO_FINAL_DIR)
 	ODB_FILE=$(L3_ECO_ODB) DEF_FILE=$(L3_ECO_DEF) $(PNR_SCRIPT) flow/write_def.tcl > $(L3_ECO_STAGE)/write_def.log 2>&1
 	cp $(L3_ECO_RESULTS)/6_final.gds $(L3_ECO_GDS)
+
+$(L3_ECO_GDS): FLOW_CONFIG := flow/config_l3.mk
+$(L3_ECO_GDS): FLOW_DIR := build/l3/flow
 
 l3-eco: $(L3_ECO_GDS)
 
