@@ -13,27 +13,38 @@ NUM_CORES ?= 4
 # in build/fast/, from the same RTL. GRADE=l3 is the three-lane derivative
 # of release 1.3, at the 1.125 GHz grade's clock, in build/l3/: it builds
 # from a copy of release 1.2's source with LANES = 3, in its own outline.
-# Each has its own constraints, flow settings and sign-off level.
+# GRADE=lp is the lower-power revision of release 1.5, in build/lp/: release
+# 1.2's four-lane source with the read skip, as a drop-in for release 1.2's
+# layout, with spare cells. Each has its own constraints, flow settings and
+# sign-off level.
 GRADE     ?=
 LEVEL     := $(TOP)$(if $(GRADE),_$(GRADE))
 BUILD     := build$(if $(GRADE),/$(GRADE))
-DROPIN    := $(filter fast,$(GRADE))
+DROPIN    := $(filter fast lp,$(GRADE))
 DERIVATIVE := $(filter l3,$(GRADE))
+REVISION  := $(filter lp,$(GRADE))
+SPARES    := $(DERIVATIVE)$(REVISION)
 FLOW_CONFIG   := flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW_SETTINGS := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG))
 RELEASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 L3_SRC    := build/l3/src
+LP_SRC    := build/lp/src
 ifneq ($(DERIVATIVE),)
 LANES     := 3
 RTL_FILES := $(patsubst rtl/%,$(L3_SRC)/rtl/%,$(RELEASE_RTL_FILES))
 DESIGN_FILE := design_l3.json
 SPARE_CELLS := build/l3/flow/results/asap7/$(TOP)/base/spare_cells.tsv
 endif
+ifneq ($(REVISION),)
+RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RELEASE_RTL_FILES))
+DESIGN_FILE := design_lp.json
+SPARE_CELLS := build/lp/flow/results/asap7/$(TOP)/base/spare_cells.tsv
+endif
 ifndef RTL_FILES
 RTL_FILES := $(RELEASE_RTL_FILES)
 endif
 DESIGN_FILE ?= design.json
-SIGNOFF_DESIGN := signoff/$(if $(DERIVATIVE),$(LEVEL),$(TOP))_design.toml
+SIGNOFF_DESIGN := signoff/$(if $(SPARES),$(LEVEL),$(TOP))_design.toml
 SDC       ?= constraints/$(LEVEL)_func.sdc
 SDC_FILES  = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
@@ -78,7 +89,7 @@ define stamp
 endef
 
 # Synthesis
-$(STAMPS)/synth.sum: FORCE $(if $(DERIVATIVE),$(L3_SRC)/applied)
+$(STAMPS)/synth.sum: FORCE $(if $(DERIVATIVE),$(L3_SRC)/applied) $(if $(REVISION),$(LP_SRC)/applied)
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk,LANES=$(LANES) SDC=$(SDC))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
@@ -95,13 +106,14 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl \
   flow/tapcell.tcl flow/pdn.tcl flow/floorplan_checks.tcl tools/tools.mk \
   $(if $(DROPIN),$(FLOORPLAN_SOURCE) flow/floorplan_dropin.tcl flow/dropin_checks.tcl) \
-  $(if $(DERIVATIVE),flow/floorplan_l3.tcl flow/spare_cells.tcl)
+  $(if $(DERIVATIVE),flow/floorplan_l3.tcl) $(if $(SPARES),flow/spare_cells.tcl) $(if $(REVISION),flow/dropin_spares.tcl)
 
 # A speed grade is a drop-in for the released layout: its floorplan is
 # read from the closed layout of the 1.125 GHz grade, which must be built
 # first. CI, which has no closed layout, reads the placed one; the two hold
-# the same outline, rows, keep-out, pins, macros and grid.
-DROPIN_REFERENCE ?= build/flow/final/$(TOP).def
+# the same outline, rows, keep-out, pins, macros and grid. The lower-power
+# revision reads the layout that release 1.2 handed off, its ECO'd one.
+DROPIN_REFERENCE ?= build/flow/$(if $(REVISION),final_eco1,final)/$(TOP).def
 FLOORPLAN_SOURCE := $(BUILD)/floorplan_source.tcl
 
 $(FLOORPLAN_SOURCE): FORCE
@@ -152,7 +164,7 @@ check-floorplan: $(PLACED_DEF)
 # The derivative's check takes them after its own settings, and must also
 # fail on its spare-cell and utilization cases.
 check-floorplan-fails: $(PLACED_DEF)
-ifeq ($(DERIVATIVE),)
+ifeq ($(SPARES),)
 	status=0; $(CHECK_FLOORPLAN:$(FLOW_CONFIG)=tests/cases/floorplan_routing_layers.mk) || status=$$?; \
 	  test $$status -eq 1
 else
@@ -160,7 +172,7 @@ else
 	status=0; $(CHECK_FLOORPLAN) tests/cases/floorplan_routing_layers.mk > $(SPARES_BAD)/routing_layers.log || status=$$?; \
 	  grep FAIL $(SPARES_BAD)/routing_layers.log || true; test $$status -eq 1
 	grep -q "^FAIL MAX_ROUTING_LAYER = M8 lies within M1 to M7" $(SPARES_BAD)/routing_layers.log
-	$(MAKE) check-floorplan-spares-fails check-floorplan-utilization-fails place-spares-fails
+	$(MAKE) check-floorplan-spares-fails place-spares-fails $(if $(DERIVATIVE),check-floorplan-utilization-fails)
 endif
 ifneq ($(DROPIN),)
 	$(MAKE) check-dropin-fails
@@ -248,12 +260,12 @@ bench-lanes3:
 # synthesis. The flow's own make runs its stages in order, so each side
 # runs its make with one job.
 ci:
-	$(MAKE) -j1 eco-src l3-src l3-eco-src
-	$(MAKE) -j4 --output-sync=target ci-release ci-eco-bench ci-l3-bench ci-l3-flow
-	$(MAKE) -j3 --output-sync=target ci-eco ci-eco-fast ci-l3-eco-bench
+	$(MAKE) -j1 eco-src l3-src l3-eco-src mask-src lp-src
+	$(MAKE) -j5 --output-sync=target ci-release ci-eco-bench ci-l3-bench ci-l3-flow ci-lp-bench
+	$(MAKE) -j4 --output-sync=target ci-eco ci-eco-fast ci-l3-eco-bench ci-lp-flow
 	$(MAKE) -j1 ci-l3-eco
 
-.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow ci-l3-eco-bench ci-l3-eco
+.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow ci-l3-eco-bench ci-l3-eco ci-lp-bench ci-lp-flow
 
 ci-release:
 	$(MAKE) -j1 model-test bench ci-flow
@@ -284,6 +296,22 @@ ci-l3-eco-bench:
 ci-l3-eco:
 	$(MAKE) -j1 l3-eco-ci
 
+# The lower-power revision of release 1.5: the mask workload's data, patch
+# and run on release 1.2's source, the revision's source check, bench,
+# coverage and mutants, the tile counter's unit bench on it, the lane's
+# assertions and hand-written mutants, and its flow through global
+# placement, whose floorplan reads release 1.1's placed layout, which holds
+# the outline, rows, keep-out, pins, macros and grid that release 1.2
+# handed off.
+ci-lp-bench:
+	$(MAKE) -j1 mask-patch-fails mask-cases-fails mask-bench mask-bench-fails lp-src-fails
+	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(LP_SRC)/rtl COUNT_BENCH_DIR=$(LP_DIR)/count_bench
+	$(MAKE) -j1 lp-assert-fails lp-mutants
+	signoff run signoff/$(TOP)_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_lp
+
+ci-lp-flow:
+	$(MAKE) -j1 ci-flow GRADE=lp DROPIN_REFERENCE=$(PLACED_DEF)
+
 ci-eco:
 	$(MAKE) -j1 eco-ci
 
@@ -310,7 +338,7 @@ FINAL_GDS     := $(FINAL_DIR)/$(TOP).gds
 # The placed DEF does not carry dont_touch, which the derivative's spare-cell
 # script sets, so that script is an input of the tree's stage too.
 CTS_INPUTS = $(PLACED_DEF) $(SDC_FILES) $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl tools/tools.mk \
-  $(if $(DERIVATIVE),flow/spare_cells.tcl)
+  $(if $(SPARES),flow/spare_cells.tcl)
 
 $(STAMPS)/cts.sum: FORCE | $(PLACED_DEF)
 	$(call stamp,$(CTS_INPUTS),BACKEND_CORES=$(BACKEND_CORES))
@@ -393,7 +421,7 @@ RECOVERY_HOLD_MARGIN  := 15
 $(STAMPS)/recover.sum: FORCE | $(FINAL_GDS)
 	$(call stamp,$(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(SDC_FILES) eco/recover_leakage.tcl scripts/kit_views.tcl \
 	  $(FLOW_SETTINGS) flow/write_def.tcl signoff/$(LEVEL).toml $(SIGNOFF_DESIGN) signoff/$(LEVEL)_modes.toml tools/tools.mk,\
-	  SETUP=$(RECOVERY_SETUP_MARGIN) HOLD=$(RECOVERY_HOLD_MARGIN) BACKEND_CORES=$(BACKEND_CORES))
+	  SETUP=$(RECOVERY_SETUP_MARGIN) HOLD=$(RECOVERY_HOLD_MARGIN) BACKEND_CORES=$(BACKEND_CORES)$(if $(REVISION), GLOBAL_HOLD_GUARD=1))
 
 $(RECOVERED_GDS): $(STAMPS)/recover.sum
 	rm -rf $(RECOVER_DIR) $(RECOVERED_RESULTS) $(RECOVERED_DIR)
@@ -402,6 +430,7 @@ $(RECOVERED_GDS): $(STAMPS)/recover.sum
 	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(FINAL_ODB) SPEF_DIR=$(RECOVER_DIR)/closed/parasitics SDC_DIR=constraints SDC_PREFIX=$(LEVEL) \
 	  SETUP_SLACK_MARGIN=$(RECOVERY_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(RECOVERY_HOLD_MARGIN) \
 	  RECORD_FILE=$(RECOVERY_RECORD) OUTPUT_ODB=$(RECOVERED_RESULTS)/6_1_fill.odb $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS)) \
+	  $(if $(REVISION),GLOBAL_HOLD_GUARD=1) \
 	  $(PNR_SCRIPT) eco/recover_leakage.tcl > $(RECOVER_DIR)/recover.log 2>&1 \
 	  || { tail -20 $(RECOVER_DIR)/recover.log; exit 1; }
 	grep -E '^(Start:|Candidates:|Swapped )' $(RECOVER_DIR)/recover.log
@@ -451,12 +480,12 @@ level-checks:
 	$(MAKE) level-checks-recovered
 
 level-checks-closed:
-ifneq ($(DROPIN)$(DERIVATIVE),)
+ifneq ($(DROPIN)$(SPARES),)
 	$(MAKE) check-floorplan check-floorplan-fails
 endif
 	$(MAKE) checks CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_DEF=$(RESULTS)/6_final.def \
 	  CHECK_SPEF=$(RESULTS)/6_final.spef CHECKS_DIR=$(BUILD)/checks/closed
-ifneq ($(DERIVATIVE),)
+ifneq ($(SPARES),)
 	$(MAKE) spare-table CHECK_DEF=$(RESULTS)/6_final.def CHECKS_DIR=$(BUILD)/checks/closed
 	$(MAKE) worst-paths SIGNOFF_TIMING=build/signoff/$(LEVEL)/timing CHECKS_DIR=$(BUILD)/checks/closed
 endif
@@ -464,13 +493,19 @@ endif
 level-checks-recovered:
 	$(MAKE) checks CHECK_NETLIST=$(RECOVERED_RESULTS)/6_final.v CHECK_DEF=$(RECOVERED_RESULTS)/6_final.def \
 	  CHECK_SPEF=$(RECOVERED_RESULTS)/6_final.spef CHECKS_DIR=$(BUILD)/checks/recovered
-ifneq ($(DERIVATIVE),)
+ifneq ($(SPARES),)
 	$(MAKE) spare-table spares-fails CHECK_NETLIST=$(RECOVERED_RESULTS)/6_final.v \
 	  CHECK_DEF=$(RECOVERED_RESULTS)/6_final.def CHECKS_DIR=$(BUILD)/checks/recovered
 	cmp $(VIEWS_DIR)/$(LEVEL)_spare_cells.tsv $(BUILD)/checks/recovered/spare_cells_6_final.tsv \
 	  || { echo "the committed spare-cell table differs from the recovered layout's: make views $(if $(GRADE),GRADE=$(GRADE))"; exit 1; }
+endif
+ifneq ($(DERIVATIVE),)
 	$(MAKE) l3-src-fails count-bench count-bench-fails
 	$(MAKE) count-bench COUNT_BENCH_RTL=$(L3_SRC)/rtl COUNT_BENCH_DIR=build/l3/count_bench
+endif
+ifneq ($(REVISION),)
+	$(MAKE) lp-src-fails mask-patch-fails
+	$(MAKE) count-bench COUNT_BENCH_RTL=$(LP_SRC)/rtl COUNT_BENCH_DIR=build/lp/count_bench
 endif
 
 # Timing and electrical checks only, between layouts
@@ -591,13 +626,14 @@ VIEWS_DIR := views$(if $(GRADE),/$(GRADE))
 views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 	mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(VIEWS_DIR)/
-ifneq ($(DERIVATIVE),)
+ifneq ($(SPARES),)
 	$(MAKE) spare-table CHECK_DEF=$(RECOVERED_RESULTS)/6_final.def CHECKS_DIR=$(BUILD)/checks/recovered
 	cp $(BUILD)/checks/recovered/spare_cells_6_final.tsv $(VIEWS_DIR)/$(LEVEL)_spare_cells.tsv
 endif
 
-# A speed grade's abstract must have the released outline and pins.
-RELEASED_LEF := views/$(TOP).lef
+# A speed grade's abstract must have the released outline and pins, and the
+# lower-power revision's those of release 1.2's.
+RELEASED_LEF := views/$(if $(REVISION),eco1/)$(TOP).lef
 ABSTRACT_BAD := $(HANDOFF_DIR)/abstract_fails
 
 .PHONY: check-abstract check-abstract-fails
@@ -1252,10 +1288,10 @@ place-spares-fails: $(PLACED_DEF) $(SPARES_BAD)/spare_cells.tsv
 # go side by side, and the project's own checks on both layouts follow. The
 # flow's own make runs its stages in order, so each side runs its make with
 # one job. The rules are those of make signoff-release-1.3, at the end; make
-# signoff is release 1.4's.
+# signoff is release 1.5's.
 .PHONY: signoff l3-handoff l3-signoff-closed l3-signoff-recovered l3-signoff-runs
 
-signoff: signoff-release-1.4
+signoff: signoff-release-1.5
 
 l3-handoff:
 	$(MAKE) -j1 handoff GRADE=l3
@@ -1603,3 +1639,366 @@ signoff-release-1.3:
 l3-eco-picture: l3-eco-spare-table
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(L3_ECO_DEF) PICTURE=doc/$(TOP)_l3_eco1_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SPARE_CELLS=$(L3_ECO_SPARE_CELLS) NEW_NETS='eco_n*' openroad -gui -exit flow/picture.tcl
+
+# Lower-power revision of release 1.5
+# Release 1.2's four-lane source with two patches of its own. The mask
+# workload's test only adds lines to the testbench, and on release 1.2's
+# source alone it is the bench of the baseline's power run. The read skip
+# then goes on top. Each copy must differ from the one before in its patch
+# alone.
+MASK_PATCH := eco/mask_workload.patch
+LP_PATCH   := eco/read_skip.patch
+MASK_DIR   := build/$(ECO)/mask
+MASK_SRC   := $(MASK_DIR)/src
+LP_DIR     := build/lp
+LP_RTL_FILES = $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RELEASE_RTL_FILES))
+
+.PHONY: mask-src mask-patch-check mask-patch-fails lp-src lp-src-check lp-src-fails
+
+# $(1) is a patch that must add lines and change none
+define adds_only_check
+	awk '/^@@/ { hunk = 1; next } /^(diff|---|\+\+\+) / { hunk = 0; next } \
+	  hunk && /^-/ { print "line " FNR " removes or changes a line: " $$0; bad = 1 } \
+	  END { exit bad }' $(1) || { echo "$(1) changes existing lines"; exit 1; }
+	grep -q '^+' $(1)
+endef
+
+# $(1) is the copy, $(2) the copy it was made from, $(3) its patch
+define patch_only_check
+	cd $(dir $(2)) && diff -ruN -x applied $(notdir $(2)) $(abspath $(1)) \
+	  | grep -v -E '^(diff|---|\+\+\+) ' > $(abspath $(1)).diff || true
+	grep -v -E '^(diff|---|\+\+\+) ' $(3) > $(1).expected
+	cmp -s $(1).diff $(1).expected || { echo "$(1) differs from $(2) in more than $(3):"; \
+	  diff $(1).expected $(1).diff | head -20; exit 1; }
+endef
+
+$(MASK_DIR)/stamps/src.sum: FORCE
+	$(call stamp,$(MASK_PATCH),)
+
+$(MASK_SRC)/applied: $(MASK_DIR)/stamps/src.sum $(ECO_SRC)/applied
+	$(call adds_only_check,$(MASK_PATCH))
+	rm -rf $(MASK_SRC)
+	mkdir -p $(MASK_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(MASK_SRC)/
+	patch -p1 -s -d $(MASK_SRC) < $(MASK_PATCH)
+	$(call patch_only_check,$(MASK_SRC),$(ECO_SRC),$(MASK_PATCH))
+	touch $@
+
+mask-src: $(MASK_SRC)/applied
+
+mask-patch-check:
+	$(call adds_only_check,$(MASK_PATCH_CHECK))
+
+# The check must fail on a copy of the patch that also changes one line of
+# the testbench, here the default test's name.
+MASK_PATCH_BAD := $(MASK_DIR)/patch_fails
+
+mask-patch-fails: $(MASK_SRC)/applied
+	rm -rf $(MASK_PATCH_BAD)
+	mkdir -p $(MASK_PATCH_BAD)
+	cd $(MASK_PATCH_BAD) && cp -r $(abspath $(MASK_SRC)) b && cp -r $(abspath $(ECO_SRC)) a && rm -f a/applied b/applied
+	sed -i 's/test_name = "workload";$$/test_name = "mask";/' $(MASK_PATCH_BAD)/b/tb/halfbeak_tb.sv
+	cd $(MASK_PATCH_BAD) && diff -ruN a b > bad.patch || true
+	grep -q '^-.*test_name = "workload";' $(MASK_PATCH_BAD)/bad.patch
+	status=0; $(MAKE) --no-print-directory mask-patch-check MASK_PATCH_CHECK=$(MASK_PATCH_BAD)/bad.patch \
+	  > $(MASK_PATCH_BAD)/check.log 2>&1 || status=$$?; cat $(MASK_PATCH_BAD)/check.log; test $$status -ne 0
+	grep -q "bad.patch changes existing lines" $(MASK_PATCH_BAD)/check.log
+
+# Mask workload
+# Its data comes from model/gen_mask.py, which stops on a missed bound before
+# it writes. The bench is built from the copy with the mask test, as
+# eco-bench-lanes3 builds release 1.2's, and runs the mask test alone.
+MASK_CASES_BAD := $(MASK_DIR)/cases_fails
+MASK_BENCH     := $(MASK_DIR)/bench
+MASK_BENCH_BAD := $(MASK_DIR)/bench_fails
+MASK_RTL_FILES  = $(patsubst rtl/%,$(MASK_SRC)/rtl/%,$(RELEASE_RTL_FILES))
+MASK_RUN       := +test=mask +period_ns=0.889
+
+# $(1) is a run's log: its last line is BENCH PASS and no line says BENCH FAIL.
+# The simulator's own report lines start with a dash and follow the bench's.
+define mask_passed
+[ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)
+endef
+
+.PHONY: mask-cases mask-cases-fails mask-bench mask-bench-fails
+
+mask-cases:
+	python3 model/gen_mask.py
+
+# Without its curvilinear shapes the layout has too many records with
+# frac = 0, so the generator must stop and write nothing.
+mask-cases-fails:
+	rm -rf $(MASK_CASES_BAD)
+	mkdir -p $(MASK_CASES_BAD)
+	status=0; python3 model/gen_mask.py --leave-out curvilinear --out $(MASK_CASES_BAD) > $(MASK_CASES_BAD)/generate.log 2>&1 \
+	  || status=$$?; cat $(MASK_CASES_BAD)/generate.log; test $$status -eq 1
+	grep -q '^FAIL records with frac 0: .*, outside 84% to 86%$$' $(MASK_CASES_BAD)/generate.log
+	test -z "$$(ls -A $(MASK_CASES_BAD) | grep -v generate.log)"
+
+$(MASK_BENCH)/obj/halfbeak_tb: $(MASK_SRC)/applied
+	rm -rf $(MASK_BENCH)
+	mkdir -p $(MASK_BENCH)
+	$(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module halfbeak_tb --Mdir $(MASK_BENCH)/obj \
+	  -j 4 --build-jobs 4 --output-split 3000 -o halfbeak_tb -v $(KIT_SEQ_MODEL) \
+	  $(filter-out $(ECO_SRC)/tb/halfbeak_tb.sv,$(ECO_BENCH_FILES)) $(MASK_RTL_FILES) $(MASK_SRC)/tb/halfbeak_tb.sv \
+	  > $(MASK_BENCH)/build.log 2>&1 || { tail -20 $(MASK_BENCH)/build.log; exit 1; }
+
+mask-bench: $(MASK_BENCH)/obj/halfbeak_tb
+	TIMEFORMAT='test=mask ran for %R s'; time { $(MASK_BENCH)/obj/halfbeak_tb $(MASK_RUN) > $(MASK_BENCH)/mask.log 2>&1 || true; }
+	grep '^FIGURE mask_' $(MASK_BENCH)/mask.log || true
+	if $(call mask_passed,$(MASK_BENCH)/mask.log); then echo "PASS test=mask"; \
+	  else echo "FAIL test=mask (see $(MASK_BENCH)/mask.log)"; exit 1; fi
+
+# The run must fail on expected beats with one beat cleared, here beat 3 of
+# tile 6. It runs in a folder of its own that holds the changed data.
+mask-bench-fails: $(MASK_BENCH)/obj/halfbeak_tb
+	rm -rf $(MASK_BENCH_BAD)
+	mkdir -p $(MASK_BENCH_BAD)/tests/cases/mask
+	ln -s $(abspath tests/cases/bench) $(MASK_BENCH_BAD)/tests/cases/bench
+	cp tests/cases/mask/mask_tiles.hex tests/cases/mask/mask_records.hex $(MASK_BENCH_BAD)/tests/cases/mask/
+	awk '!/^\/\// && ++beat == 16 * 6 + 4 { $$0 = "0000000000000000" } { print }' tests/cases/mask/mask_beats.hex \
+	  > $(MASK_BENCH_BAD)/tests/cases/mask/mask_beats.hex
+	! cmp -s tests/cases/mask/mask_beats.hex $(MASK_BENCH_BAD)/tests/cases/mask/mask_beats.hex
+	cd $(MASK_BENCH_BAD) && $(abspath $(MASK_BENCH))/obj/halfbeak_tb $(MASK_RUN) > mask.log 2>&1 || true
+	grep 'BENCH FAIL' $(MASK_BENCH_BAD)/mask.log || true
+	if $(call mask_passed,$(MASK_BENCH_BAD)/mask.log); then echo "the run passed on a wrong beat"; exit 1; fi
+	grep -q 'tile 6 beat 3: got [0-9a-f]* last 0, expected 0000000000000000' $(MASK_BENCH_BAD)/mask.log
+
+$(LP_DIR)/stamps/src.sum: FORCE
+	$(call stamp,$(LP_PATCH),)
+
+$(LP_SRC)/applied: $(LP_DIR)/stamps/src.sum $(MASK_SRC)/applied
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(MASK_SRC)/rtl $(MASK_SRC)/tb $(LP_SRC)/
+	patch -p1 -s -d $(LP_SRC) < $(LP_PATCH)
+	$(call patch_only_check,$(LP_SRC),$(MASK_SRC),$(LP_PATCH))
+	touch $@
+
+lp-src: $(LP_SRC)/applied
+
+# The copy must fail its check on one more change than the patch, here a
+# blank line.
+LP_SRC_BAD := $(LP_DIR)/src_fails
+
+lp-src-check:
+	$(call patch_only_check,$(LP_SRC_CHECK),$(MASK_SRC),$(LP_PATCH))
+
+lp-src-fails: $(LP_SRC)/applied
+	rm -rf $(LP_SRC_BAD)
+	mkdir -p $(LP_SRC_BAD)
+	cp -r $(LP_SRC) $(LP_SRC_BAD)/src
+	sed -i '1a\\' $(LP_SRC_BAD)/src/rtl/hb_lane.sv
+	status=0; $(MAKE) --no-print-directory lp-src-check LP_SRC_CHECK=$(LP_SRC_BAD)/src \
+	  > $(LP_SRC_BAD)/check.log 2>&1 || status=$$?; cat $(LP_SRC_BAD)/check.log; test $$status -ne 0
+	grep -q "in more than $(LP_PATCH)" $(LP_SRC_BAD)/check.log
+
+# Release 1.2's layout
+# The revision is a drop-in for the 1.125 GHz layout that release 1.2
+# handed off: its floorplan, frozen checks and baseline read that layout,
+# rebuilt from committed files and held to the digest of a clean rebuild at
+# release 1.2's commit.
+LP_REFERENCE_DEF := build/flow/final_eco1/$(TOP).def
+LP_DIGESTS       := eco/release_1.2.sha256
+LP_REFERENCE_BAD := $(LP_DIR)/reference_fails
+
+.PHONY: lp-reference lp-reference-fails
+
+lp-reference:
+	$(MAKE) -j1 eco-start eco-src GRADE=
+	$(MAKE) -j1 eco GRADE=
+	python3 scripts/release_digests.py $(LP_DIGESTS) $(LP_REFERENCE_DEF)
+
+# The check must fail on a copy of that layout with one pin moved.
+lp-reference-fails:
+	rm -rf $(LP_REFERENCE_BAD)
+	mkdir -p $(LP_REFERENCE_BAD)
+	awk '/^ *- pix_tlast / { pin = 1 } pin && /\+ (FIXED|PLACED) \(/ && !done { sub(/\( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(LP_REFERENCE_DEF) > $(LP_REFERENCE_BAD)/$(TOP).def
+	! cmp -s $(LP_REFERENCE_DEF) $(LP_REFERENCE_BAD)/$(TOP).def
+	status=0; python3 scripts/release_digests.py $(LP_DIGESTS) $(LP_REFERENCE_DEF)=$(LP_REFERENCE_BAD)/$(TOP).def \
+	  > $(LP_REFERENCE_BAD)/check.log || status=$$?; cat $(LP_REFERENCE_BAD)/check.log; test $$status -eq 1
+	grep -q '^FAIL $(LP_REFERENCE_DEF): .* is not the release' $(LP_REFERENCE_BAD)/check.log
+
+# Baseline
+# Release 1.2's layout on the sustained workload, by its own configuration,
+# and on the mask workload, by a configuration of the revision's; only the
+# power check runs, and each run's power is broken down by group, unit and
+# macro.
+LP_BASELINE := $(LP_DIR)/baseline
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py
+
+.PHONY: lp-baseline
+
+lp-baseline: mask-src
+	signoff run signoff/$(TOP)_eco1.toml --only power --out $(LP_BASELINE)/workload
+	signoff run signoff/$(TOP)_lp_baseline.toml --only power --out $(LP_BASELINE)/mask
+	$(POWER_BREAKDOWN) --signoff $(LP_BASELINE)/workload --netlist $(FLOW_DIR)/results/asap7/$(TOP)/$(ECO)/6_final.v \
+	  --title "Release 1.2, sustained workload" --out $(LP_BASELINE)/power_workload.txt
+	$(POWER_BREAKDOWN) --signoff $(LP_BASELINE)/mask --netlist $(FLOW_DIR)/results/asap7/$(TOP)/$(ECO)/6_final.v \
+	  --title "Release 1.2, mask workload" --out $(LP_BASELINE)/power_mask.txt
+
+# Read skip
+# The revision's bench is built as release 1.2's, with the kit's sequential
+# cells for the clock gates, and runs the design file's runs. $(1) is the
+# build folder, $(2) the source copy.
+LP_BENCH := $(LP_DIR)/bench
+
+define lp_bench_build
+	rm -rf $(1)/obj
+	mkdir -p $(1)
+	$(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module halfbeak_tb --Mdir $(1)/obj \
+	  -j 4 --build-jobs 4 --output-split 3000 -o halfbeak_tb -v $(KIT_SEQ_MODEL) tb/models/fakeram_256x64.sv \
+	  $(patsubst rtl/%,$(2)/rtl/%,$(RELEASE_RTL_FILES)) $(2)/tb/halfbeak_tb.sv \
+	  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# A run passes on BENCH PASS last, with no failure or error in its log $(1)
+define lp_bench_passed
+[ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $(1)
+endef
+
+.PHONY: lp-cases lp-bench lp-assert-fails lp-mutants lp-mutants-check lp-mutants-fails
+
+# The read skip's cases in tests/cases/frac_zero, from the reference model
+lp-cases:
+	python3 model/gen_frac_zero.py
+
+lp-bench: $(LP_SRC)/applied
+	$(call lp_bench_build,$(LP_BENCH),$(LP_SRC))
+	python3 -c 'import json; print("\n".join(json.load(open("design_lp.json"))["bench"]["plusargs"]))' > $(LP_BENCH)/runs.txt
+	failed=0; total=0; while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  start=$$(date +%s.%N); \
+	  $(LP_BENCH)/obj/halfbeak_tb $$plusargs +period_ns=0.889 > $(LP_BENCH)/$$name.log 2>&1 || true; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	  total=$$(awk "BEGIN { print $$total + $$seconds }"); \
+	  if $(call lp_bench_passed,$(LP_BENCH)/$$name.log); then echo "PASS $$name $$seconds s"; \
+	  else echo "FAIL $$name $$seconds s (see $(LP_BENCH)/$$name.log)"; failed=1; fi; \
+	done < $(LP_BENCH)/runs.txt; echo "$$total s together"; test $$failed -eq 0
+
+# The assertions must fail on a lane that reads both macros for every
+# record. The run goes on past the first failure, so that both are seen.
+LP_ASSERT_BAD := $(LP_DIR)/assert_fails
+
+lp-assert-fails: $(LP_SRC)/applied
+	rm -rf $(LP_ASSERT_BAD)
+	mkdir -p $(LP_ASSERT_BAD)
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_ASSERT_BAD)/
+	sed -i -e 's/^  assign even_read = .*;$$/  assign even_read = render_read;/' \
+	  -e 's/^  assign odd_read = .*;$$/  assign odd_read = render_read;/' $(LP_ASSERT_BAD)/rtl/hb_lane.sv
+	test $$(grep -c -E '^  assign (even|odd)_read = render_read;$$' $(LP_ASSERT_BAD)/rtl/hb_lane.sv) -eq 2
+	$(call lp_bench_build,$(LP_ASSERT_BAD),$(LP_ASSERT_BAD))
+	$(LP_ASSERT_BAD)/obj/halfbeak_tb +test=stalls +seed=1 +period_ns=0.889 +verilator+error+limit+1000 \
+	  > $(LP_ASSERT_BAD)/run.log 2>&1 || true
+	grep -m1 -E 'Assertion failed in [^ ]*\.u_lane\.even_macro_shut' $(LP_ASSERT_BAD)/run.log
+	grep -m1 -E 'Assertion failed in [^ ]*\.u_lane\.odd_macro_shut' $(LP_ASSERT_BAD)/run.log
+
+# Hand-written mutants of the read skip, each a sed script on a copy of the
+# lane. A mutant is caught when its run fails, by a wrong beat or an
+# assertion. The stall run with seed 1 starts with frac 0 records of both
+# parities, so it catches each within its first tiles. A mutant given a
+# reason is argued equivalent and must pass instead.
+# Each line: name|run|sed script|reason
+define LP_MUTANTS
+entry_flag_0|+test=stalls +seed=1|s/fraction_zero: entry_record\[59:52\] == 8'd0,/fraction_zero: 1'b0,/|
+entry_flag_1|+test=stalls +seed=1|s/fraction_zero: entry_record\[59:52\] == 8'd0,/fraction_zero: 1'b1,/|
+even_skip_inverted|+test=stalls +seed=1|s/assign even_read = render_read & ~(/assign even_read = render_read \& (/|
+even_skip_stuck_off|+test=stalls +seed=1|s/assign even_read = render_read & ~(.*);/assign even_read = render_read;/|
+even_skip_stuck_on|+test=stalls +seed=1|s/assign even_read = render_read & ~(.*);/assign even_read = 1'b0;/|
+odd_skip_inverted|+test=stalls +seed=1|s/assign odd_read = render_read & ~(/assign odd_read = render_read \& (/|
+odd_skip_stuck_off|+test=stalls +seed=1|s/assign odd_read = render_read & ~(.*);/assign odd_read = render_read;/|
+odd_skip_stuck_on|+test=stalls +seed=1|s/assign odd_read = render_read & ~(.*);/assign odd_read = 1'b0;/|
+parity_swapped|+test=stalls +seed=1|/assign even_read/s/& g4_angle.bin\[0\])/\& ~g4_angle.bin[0])/;/assign odd_read/s/& ~g4_angle.bin\[0\])/\& g4_angle.bin[0])/|
+g5_flag_0|+test=stalls +seed=1|s/fraction_zero: g4_angle.fraction_zero,/fraction_zero: 1'b0,/|the select then always takes the sum, which equals the base sample for frac 0 (see p1_flag_0)
+g5_flag_1|+test=stalls +seed=1|s/fraction_zero: g4_angle.fraction_zero,/fraction_zero: 1'b1,/|
+p1_flag_0|+test=stalls +seed=1|s/p1_fraction_zero <= t2_blend.fraction_zero;/p1_fraction_zero <= 1'b0;/|frac 0 recodes to four zero digits and every Booth row ANDs the difference with them, so the step and the rounding bit are 0 even for an unknown difference, and the sum is the base sample
+p1_flag_1|+test=stalls +seed=1|s/p1_fraction_zero <= t2_blend.fraction_zero;/p1_fraction_zero <= 1'b1;/|
+p2_flag_0|+test=stalls +seed=1|s/p2_fraction_zero <= p1_fraction_zero;/p2_fraction_zero <= 1'b0;/|as p1_flag_0
+p2_flag_1|+test=stalls +seed=1|s/p2_fraction_zero <= p1_fraction_zero;/p2_fraction_zero <= 1'b1;/|
+p3_flag_0|+test=stalls +seed=1|s/p3_fraction_zero <= p2_fraction_zero;/p3_fraction_zero <= 1'b0;/|as p1_flag_0
+p3_flag_1|+test=stalls +seed=1|s/p3_fraction_zero <= p2_fraction_zero;/p3_fraction_zero <= 1'b1;/|
+select_swapped|+test=stalls +seed=1|s/p3_fraction_zero ? p3_base : p3_base + p3_step + 16'(p3_round_up);/p3_fraction_zero ? p3_base + p3_step + 16'(p3_round_up) : p3_base;/|
+step_held|+test=stalls +seed=1|s/p1_difference <= difference;/p1_difference <= t2_blend.fraction_zero ? p1_difference : difference;/;s/p1_fraction_digits <= fraction_digits;/p1_fraction_digits <= t2_blend.fraction_zero ? p1_fraction_digits : fraction_digits;/;s/assign interpolated = p3_fraction_zero ? p3_base : /assign interpolated = /|
+even_gate_odd_enable|+test=stalls +seed=1|/u_even_macro_gate/,/gclk/s/(even_enable)/(odd_enable)/|
+odd_gate_even_enable|+test=stalls +seed=1|/u_odd_macro_gate/,/gclk/s/(odd_enable)/(even_enable)/|
+gate_enables_swapped|+test=stalls +seed=1|/u_even_macro_gate/,/gclk/s/(even_enable)/(odd_enable)/;/u_odd_macro_gate/,/gclk/s/(odd_enable)/(even_enable)/|
+even_gate_open|+test=stalls +seed=1|/u_even_macro_gate/,/gclk/s/(even_enable)/(1'b1)/|
+odd_gate_open|+test=stalls +seed=1|/u_odd_macro_gate/,/gclk/s/(odd_enable)/(1'b1)/|
+endef
+export LP_MUTANTS
+
+LP_MUTANTS_DIR  := $(LP_DIR)/mutants
+LP_MUTANTS_LIST ?= $(LP_MUTANTS_DIR)/list.txt
+
+# $(1) is the folder, $(2) the list
+define lp_mutants_run
+	failed=0; printf '%-22s %-20s %5s  %s\n' mutant run s verdict | tee $(1)/table.txt; \
+	while IFS='|' read -r name run script reason; do \
+	  copy=$(1)/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $$copy/; \
+	  sed -i "$$script" $$copy/rtl/hb_lane.sv; \
+	  if cmp -s $(LP_SRC)/rtl/hb_lane.sv $$copy/rtl/hb_lane.sv; then echo "$$name: the sed script changes nothing"; failed=1; continue; fi; \
+	  $(VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module halfbeak_tb --Mdir $$copy/obj \
+	    -j 4 --build-jobs 4 --output-split 3000 -o halfbeak_tb -v $(KIT_SEQ_MODEL) tb/models/fakeram_256x64.sv \
+	    $(patsubst rtl/%,$$copy/rtl/%,$(RELEASE_RTL_FILES)) $$copy/tb/halfbeak_tb.sv > $$copy/build.log 2>&1 \
+	    || { echo "$$name: the build failed (see $$copy/build.log)"; failed=1; continue; }; \
+	  start=$$(date +%s.%N); \
+	  $$copy/obj/halfbeak_tb $$run +period_ns=0.889 > $$copy/run.log 2>&1 || true; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+	  assertion=$$(grep -o -m1 -E '[a-z]+_macro_shut' $$copy/run.log || true); \
+	  if $(call lp_bench_passed,$$copy/run.log); then \
+	    if [ -n "$$reason" ]; then verdict="equivalent, passes: $$reason"; else verdict="survived"; failed=1; fi; \
+	  elif [ -n "$$reason" ]; then verdict="argued equivalent, but caught"; failed=1; \
+	  elif [ -n "$$assertion" ]; then verdict="caught by $$assertion"; \
+	  elif grep -q -E '^BENCH FAIL at .*: tile [0-9]+ beat [0-9]+: got' $$copy/run.log; then verdict="caught by a wrong beat"; \
+	  else verdict="caught: $$(grep -m1 -E 'BENCH FAIL|%Error' $$copy/run.log | cut -c1-80)"; fi; \
+	  printf '%-22s %-20s %5s  %s\n' "$$name" "$$run" "$$seconds" "$$verdict" | tee -a $(1)/table.txt; \
+	done < $(2); test $$failed -eq 0
+endef
+
+lp-mutants-check:
+	$(call lp_mutants_run,$(dir $(LP_MUTANTS_LIST)),$(LP_MUTANTS_LIST))
+
+lp-mutants: $(LP_SRC)/applied
+	rm -rf $(LP_MUTANTS_DIR)
+	mkdir -p $(LP_MUTANTS_DIR)
+	printf '%s\n' "$$LP_MUTANTS" > $(LP_MUTANTS_DIR)/list.txt
+	$(call lp_mutants_run,$(LP_MUTANTS_DIR),$(LP_MUTANTS_DIR)/list.txt)
+
+# The check must fail on a mutant that survives without a reason, here the
+# P3 flag stuck at 0 with its reason taken away.
+LP_MUTANTS_BAD := $(LP_DIR)/mutants_fails
+
+lp-mutants-fails: $(LP_SRC)/applied
+	rm -rf $(LP_MUTANTS_BAD)
+	mkdir -p $(LP_MUTANTS_BAD)
+	printf '%s\n' "$$LP_MUTANTS" | grep '^p3_flag_0|' | cut -d'|' -f1-3 | sed 's/$$/|/' > $(LP_MUTANTS_BAD)/list.txt
+	test $$(wc -l < $(LP_MUTANTS_BAD)/list.txt) -eq 1
+	status=0; $(MAKE) --no-print-directory lp-mutants-check LP_MUTANTS_LIST=$(LP_MUTANTS_BAD)/list.txt \
+	  > $(LP_MUTANTS_BAD)/check.log 2>&1 || status=$$?; cat $(LP_MUTANTS_BAD)/check.log; test $$status -ne 0
+	grep -q '^p3_flag_0 .* survived$$' $(LP_MUTANTS_BAD)/check.log
+
+# Power of the revision on both workloads, by group, unit and macro, from
+# the sign-off runs of its handed-off layout
+.PHONY: lp-power
+
+lp-power:
+	$(POWER_BREAKDOWN) --signoff build/signoff/$(TOP)_lp_recovered --netlist $(LP_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
+	  --title "Release 1.5, sustained workload" --out $(LP_DIR)/power_workload.txt
+	$(POWER_BREAKDOWN) --signoff build/signoff/$(TOP)_lp_mask --netlist $(LP_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
+	  --title "Release 1.5, mask workload" --out $(LP_DIR)/power_mask.txt
+
+# Sign-off of release 1.5
+# Release 1.2's layout, rebuilt and held to its digest, then the revision's
+# flow, recovery and hand-off views. Its closed and recovered layouts are
+# signed off as a level, each followed by the project's own checks, and the
+# recovered one once more on the mask workload. The rules of the earlier
+# releases stay as they were.
+.PHONY: signoff-release-1.5
+
+signoff-release-1.5:
+	$(MAKE) -j1 lp-reference lp-reference-fails
+	$(MAKE) -j1 lp-src mask-src
+	$(MAKE) -j1 signoff-level GRADE=lp
+	signoff run signoff/$(TOP)_lp_mask.toml $(SIGNOFF_ARGS)
+	$(MAKE) -j1 lp-power

@@ -286,6 +286,11 @@ proc hold_slacks {pins} {
 }
 
 # Returns the first pin whose hold slack fell under its floor, or nothing.
+# The pins' slack does not cover every scene, so a layout that starts
+# below the margin (the lower-power revision's, whose hold is repaired to
+# sign-off's needs) sets GLOBAL_HOLD_GUARD and has each swap hold the worst
+# hold slack of all scenes as well.
+set global_hold_guard [expr {[info exists ::env(GLOBAL_HOLD_GUARD)] && $::env(GLOBAL_HOLD_GUARD)}]
 proc hold_loss {before} {
   global hold_margin
   dict for {name slack} $before {
@@ -316,6 +321,12 @@ foreach entry $ranked {
     try_master $inst $target
     set setup [worst_slack -max]
     set loss [expr {$setup >= $setup_margin ? [hold_loss $before] : ""}]
+    if {$global_hold_guard && $setup >= $setup_margin && $loss eq ""} {
+      set worst_hold [worst_slack -min]
+      if {$worst_hold < min($hold_margin, $start_hold)} {
+        set loss [list worst $worst_hold]
+      }
+    }
     if {$setup >= $setup_margin && $loss eq ""} {
       set taken $target
       break

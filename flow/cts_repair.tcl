@@ -95,7 +95,13 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Repair and legalization
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# CTS_HOLD_SLACK_MARGIN, where set, takes the place of the hold margin here,
+# so that hold is repaired to its full margin only on the global routes.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(CTS_HOLD_SLACK_MARGIN)]} {
+  set hold_margin $::env(CTS_HOLD_SLACK_MARGIN)
+}
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -verbose
 
 # Scan enable tree
 # The functional constraints hold scan_en at 0, and a net held constant has

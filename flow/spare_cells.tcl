@@ -1,4 +1,4 @@
-# Spare cells of the three-lane derivative
+# Spare cells of the three-lane derivative and the lower-power revision
 # Islands of spare gates, flops and clock gates for later metal-only changes,
 # at fixed places beside the units that a change is likely to touch. Every
 # input is tied low, outputs stay open, and the clock pins are tied too, so
@@ -44,16 +44,27 @@ proc pair_middle {tables lane} {
 # 0's tables, the output stage in the east strip below the keep-out, the
 # record input between the edge buffers, and the sequencer east of it in
 # the middle band. The islands of lanes 0 and 1 lie along the band edge of
-# their pairs, and lane 2's west of its pair, where its logic gathers.
+# their pairs. In the three-lane derivative lane 2's lies west of its pair,
+# where its logic gathers; with four lanes, lanes 2 and 3 have their pairs
+# on the north edge, and their islands lie along its band edge.
 set islands [list \
   csr [expr {([$buffer_south xMax] + [[dict get $tables 0 even] xMin]) / 2}] [expr {[$buffer_south yMax] * 3 / 4}] 10 \
   out_stage [expr {([[dict get $tables 1 odd] xMax] + [$core xMax]) / 2}] [expr {$keepout_y / 2}] 12 \
   edge_in [expr {([$core xMin] + [$buffer_south xMax]) / 2}] $middle_y 8 \
   sequencer [expr {[$buffer_south xMax] + [um 12]}] $middle_y 6 \
   lane0 [pair_middle $tables 0] [expr {[[dict get $tables 0 even] yMax] + [um 4]}] 12 \
-  lane1 [pair_middle $tables 1] [expr {[[dict get $tables 1 even] yMax] + [um 4]}] 12 \
-  lane2 [expr {[[dict get $tables 2 even] xMin] - [um 6]}] \
-    [expr {([[dict get $tables 2 even] yMin] + [[dict get $tables 2 even] yMax]) / 2}] 8]
+  lane1 [pair_middle $tables 1] [expr {[[dict get $tables 1 even] yMax] + [um 4]}] 12]
+if {[dict exists $tables 3]} {
+  set level halfbeak_lp
+  lappend islands \
+    lane2 [pair_middle $tables 2] [expr {[[dict get $tables 2 even] yMin] - [um 4]}] 12 \
+    lane3 [pair_middle $tables 3] [expr {[[dict get $tables 3 even] yMin] - [um 4]}] 12
+} else {
+  set level halfbeak_l3
+  lappend islands \
+    lane2 [expr {[[dict get $tables 2 even] xMin] - [um 6]}] \
+      [expr {([[dict get $tables 2 even] yMin] + [[dict get $tables 2 even] yMax]) / 2}] 8
+}
 
 # Cells of an island
 # The register bus block's and the output stage's islands take a change as
@@ -113,7 +124,7 @@ proc free_spans {row x_from x_to} {
 
 set kept_nets {}
 set table [open $::env(SPARE_CELLS) w]
-puts $table "# Spare cells of halfbeak_l3 as the floorplan places them (flow/spare_cells.tcl)"
+puts $table "# Spare cells of $level as the floorplan places them (flow/spare_cells.tcl)"
 puts $table "name\tmaster\tisland\tx_um\ty_um\ttie_net"
 
 foreach {island middle_x middle_y width} $islands {

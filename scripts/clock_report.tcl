@@ -178,6 +178,19 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   add_arrival $pin [expr {"all registers" in $groups ? [concat $groups $together] : $groups}]
 }
 
+# Clock gates of the macros, each at its early tap
+foreach inst [get_cells -hierarchical *] {
+  set name [get_full_name $inst]
+  if {[string match ICG* [get_property $inst ref_name]]
+      && [regexp {(u_macro_gate|u_even_macro_gate|u_odd_macro_gate|u_edge_buf_gate_\d)\.u_icg$} $name]} {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        add_arrival $pin {"macro clock gates"}
+      }
+    }
+  }
+}
+
 set used_gates 0
 dict for {name master} $used_spares {
   if {[string match ICG* $master]} {

@@ -1,0 +1,39 @@
+# Flow settings of the lower-power revision of the four-lane engine: those
+# of the 1.125 GHz grade, with its own netlist and constraints, release
+# 1.2's floorplan and spare cells
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+# Design
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/lp/synth/halfbeak.v
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/halfbeak_lp_func.sdc
+export CONSTRAINTS_SDC     = $(SDC_FILE)
+
+# Floorplan
+# Die, core, keep-out, macro sites and pins come from the layout that
+# release 1.2 handed off, through the file that the Makefile writes from
+# it. Its rows and M8/M9 straps are compared after the grid is built, and
+# the spare cells then go in.
+export FLOORPLAN_SOURCE   = $(PROJECT_ROOT)/build/lp/floorplan_source.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_dropin.tcl
+export POST_PDN_TCL       = $(FLOW_SCRIPTS)/dropin_spares.tcl
+export SPARE_CELLS        = $(PROJECT_ROOT)/build/lp/flow/results/asap7/halfbeak/base/spare_cells.tsv
+
+# Placement
+# Scan chains keep the flops of one clock gate together, so that few scan
+# hops cross between gated branches of the tree and need hold buffers.
+export SCAN_ORDER = clock_gate
+
+# Clock tree
+# The scan enable tree is repaired for slew with scan_en free, 20% under
+# the limit.
+export SCAN_ENABLE_SLEW_MARGIN = 20
+
+# Repair margins (ps)
+# Hold is repaired where sign-off needs it. After the tree only the misses
+# that the placed wires show are mended, and the repair on the global
+# routes takes the margin. Those routes read hold about 4 ps better than
+# the extracted layout (run r26), and a chip's flat timing reads a block's
+# hold 4 to 6 ps worse than the block alone, hence 12 ps.
+export CTS_HOLD_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN     = 12
