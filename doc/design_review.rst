@@ -456,3 +456,83 @@ was made.
        by the scan flush (failing on a table with a ``pclk`` and a ``clk``
        flop swapped); scan flush; ``slack`` of ``halfbeak_l3_eco1`` for
        hold in ``shift`` at FF (r22)
+
+Review of the lower-power revision
+==================================
+
+The plan's section on the lower-power revision was reviewed against the
+released project (the lane's RTL, the macro's model and Liberty, the
+testbench, the power breakdown of release 1.2 and the run records),
+looking for faults in operation, at limits and mode changes, and against
+the budgets. Cases were worked by hand; nothing was run. The macros' clock
+energy (3.03 mW a macro at 889 ps, none on ``ce``), the ten macros' 29 mW,
+the exactness of ``frac`` = 0 for every bin pair, the 68.0 mW ceiling, the
+leakage goal with the spare cells and the outline were worked again and
+held. The plan and the limits were corrected for each finding before the
+change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 7 34 34
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - Nothing held the drop-in's drop to the chip's share. The chip's grid
+       was sized to what release 1.2 leaves of the 3% (1.83% of ``VDD``,
+       1.92% of ``VSS``). The 1.25 GHz grade on the same grid drew 7.7%
+       more power and its drop rose 24% as the peak moved. A fresh tree,
+       new gates, spares and a new chain order could likewise give about
+       1.35%, and 1.35 + 1.83 = 3.18% at the chip, while the block's own
+       3% still passes.
+     - high
+     - The revision's limits hold the drop within 1.2% on each rail, and
+       the integration notes give both rails beside release 1.2's.
+     - ``ir`` of ``halfbeak_lp`` and ``halfbeak_lp_recovered`` (r27:
+       1.06% and 0.91% recovered); integration notes, release 1.5
+   * - 30
+     - The 60 mW goal passed a read skip that misses a quarter of the
+       records. A full skip saves 0.85 x 0.5 x 24.0 = 10.2 mW, and the goal
+       needs 7.8. A skip that fires only for even bins (the 70% of
+       axis-parallel records) saves 8.4 mW and gives about 59.1 mW, a pass.
+     - medium
+     - A second goal bounds the macros at 40.0 mW on the mask run (full
+       skip about 38.9 mW, even bins only about 40.7 mW). Two assertions
+       hold the unread macro's gate shut in the read cycle of every
+       ``frac`` = 0 record of either parity.
+     - ``power`` and ``goals`` of ``halfbeak_lp_mask`` (r27: 51.09 mW,
+       macros 38.63 mW); ``even_macro_shut`` and ``odd_macro_shut`` in
+       every bench run, both workloads included; ``make lp-assert-fails``;
+       the parity mutants of ``make lp-mutants``
+   * - 31
+     - The mask workload behind the goal was not pinned. Only the run's
+       name was locked, while the generator, seed, data and bench patch are
+       the project's. Each 10 points of ``frac`` = 0 share move the figure
+       by about 1.2 mW, and a set regenerated at 90% passes more easily
+       while the record check renews the figure.
+     - medium
+     - The mask run prints its tiles, records and ``frac`` = 0 records,
+       counted from the data it sends, and the locked limits bound them
+       (72; 2,266 to 2,358; 84% to 86%). The data and the patch join the
+       lock after the release.
+     - The three workload goals of ``halfbeak_lp_mask`` (r27: 72, 2,322,
+       85.1%); ``make mask-cases-fails``; ``signoff lock`` after the
+       release
+   * - 32
+     - Holding the interpolation registers carries an old step into
+       ``frac`` = 0 records. Tile N ends with ``frac`` = 128, ``sb`` = 100
+       and ``sb1`` = 1100, which leaves a step of 500. Tile N+1 has only
+       ``frac`` = 0 records, and its first (``sb`` = 200) renders 700.
+       After reset the held registers are unknown. With ``frac`` = 0 the
+       recoded digits are zero anyway, so the product rows are constant and
+       a hold saves about 0.1 mW.
+     - medium
+     - No hold on the interpolation. A ``frac``-zero flag travels to the
+       final add, which takes ``sb`` alone.
+     - The ``render`` run: this case with an odd and an even bin, and
+       ``frac`` = 0 records first after every core reset in ``reset_core``;
+       the mask run against the model; the ``step_held`` mutant of
+       ``make lp-mutants``

@@ -623,6 +623,126 @@ or a lane; another register of the register bus block would have to take
 its gates from the lane 0 island, 33 um away, and its clock gate from
 there too.
 
+Release 1.5: the lower-power four-lane engine
+=============================================
+
+``halfbeak_lp`` replaces release 1.2's 1.125 GHz four-lane engine in the
+chip's floorplan. Its function, register map, ports, clocks, modes, port
+budgets and test mode are release 1.2's, and its abstract has release
+1.2's outline, pins and keep-out (``make check-abstract GRADE=lp``); the
+M8/M9 grid and its pin straps are release 1.2's, shape for shape
+(``[frozen]`` of ``halfbeak_lp_recovered``). The layout is new: a fresh
+placement, clock tree and routing of release 1.2's function with the read
+skip, so the chip takes new views, ``views/lp/``, and a new chain list.
+
+Power and how to scale it
+-------------------------
+
+A table macro is no longer clocked for the macro that a record with
+``frac`` = 0 does not need, so the power now depends on the masks:
+
+=====================================  ==================  ==================
+Figure (TT, 0.7 V, 889 ps)             Release 1.2 (r25)   Release 1.5 (r27)
+=====================================  ==================  ==================
+Sustained workload, charged            67.76 mW            67.29 mW
+Of it in the macros                    49.06 mW            48.99 mW
+Mask workload, charged                 61.89 mW            51.09 mW
+Of it in the macros                    49.08 mW            38.63 mW
+Mask workload, from the models         41.89 mW            31.09 mW
+Mask workload current, models          60 mA               44 mA
+=====================================  ==================  ==================
+
+The mask workload is synthetic, with 85.1% of its records at ``frac`` = 0
+(about 70% axis-parallel, 15% at 45 degrees and 15% at other angles); its
+mix is an assumption, not measured mask data. The charged figures carry
+2 mW per SRAM on top of the models, as the drop check does. The table
+macros' part of the power falls by about 0.12 mW for each percentage point
+of records with ``frac`` = 0 (48.99 mW at 0.4%, 38.63 mW at 85.1%), so for
+a chip's own masks the macros draw about
+
+``P_macros = 49.04 mW - 0.122 mW x s``
+
+with ``s`` the percentage of records with ``frac`` = 0, and the rest of the
+engine 18.3 mW on the sustained workload's random edges and 12.5 mW on the
+synthetic masks, whose axis-parallel edges leave rows of the dot products
+constant. The sustained workload stays the worst case
+and sets the supply current that the grid must carry.
+
+Drop on each rail
+-----------------
+
+The drop is taken on the sustained workload, at 67.29 mW charged, with the
+supply ideal on the M9 straps:
+
+=======  ===================  ===================  ========================
+Rail     Release 1.2 (r14)    Release 1.5 (r27)    Left for the chip (1.5)
+=======  ===================  ===================  ========================
+``VDD``  1.17%, 8.2 mV        1.06%, 7.4 mV        1.94%
+``VSS``  1.08%, 7.6 mV        0.91%, 6.4 mV        2.09%
+=======  ===================  ===================  ========================
+
+Both rails are within the 1.2% that the chip's grid was sized for, so the
+chip's share of the 3% is unchanged. The worst point is no longer at the
+clock tree's root buffers: it lies at lane 0's dot-product registers on
+``VDD`` and in the north band on ``VSS``.
+
+Timing models
+-------------
+
+``scripts/compare_liberty.py`` compares the new models with release 1.2's
+(``views/eco1/``) arc by arc. The clock insertion delay is shorter, since
+the tree was built fresh with far fewer hold buffers behind it, and the
+top must balance to the new figures:
+
+================================  ==================  ==================
+Arc (SS)                          Release 1.2         Release 1.5
+================================  ==================  ==================
+``clk`` insertion, max            317 to 322 ps       239 to 249 ps
+``clk`` insertion, min            175 to 185 ps       159 to 166 ps
+``pix_tready`` setup              39 to 68 ps         157 to 168 ps
+``edge_*`` setup                  -67 to 104 ps       -53 to 121 ps
+``pix_*`` clock to output         8 to 590 ps         8 to 536 ps
+``rst_n`` setup                   -1 to 15 ps         61 to 70 ps
+================================  ==================  ==================
+
+At FF the insertion delay is 137 to 142 ps against 175 to 180 ps. Every
+port still meets its budget with the block's own constraints (sign-off
+``slack`` of ``halfbeak_lp_recovered``). The setup arcs grew and the clock
+to output arcs shrank mostly because the clock reaches the registers up to
+79 ps earlier.
+The worst hold inside the block is 4.4 ps, at two scan chain heads in
+``shift``; in ``func`` it is 11.0 ps.
+
+Scan and spare cells
+--------------------
+
+The 16 chains are ordered by clock gate: chains 0 to 14 hold 439 or 440
+``clk`` flops, chain 15 the 83 ``pclk`` flops. The chain list is written
+with the layout (``build/lp/flow/results/asap7/halfbeak/base/scan_chains.tsv``),
+and the pattern tool takes it in place of release 1.2's.
+
+The layout carries eight spare islands as the three-lane engine does, 560
+cells and 124 ties, listed in ``views/lp/halfbeak_lp_spare_cells.tsv``:
+
+=============  ===============  =====  =====  ======  =====
+Island         Centre (um)      Flops  ICGs   BUFx6f  Gates
+=============  ===============  =====  =====  ======  =====
+``csr``        (26.3, 32.3)     40     2      1       150
+``out_stage``  (155.7, 47.4)    40     2      1       150
+``edge_in``    (8.9, 62.6)      4      1      0       24
+``sequencer``  (29.3, 62.6)     4      1      0       24
+``lane0``      (57.0, 47.1)     4      1      0       24
+``lane1``      (113.4, 47.1)    4      1      0       24
+``lane2``      (57.0, 78.1)     4      1      0       24
+``lane3``      (113.4, 78.1)    4      1      0       24
+=============  ===============  =====  =====  ======  =====
+
+The gates have the mix of the three-lane engine's islands, and what each
+island can take is as listed there. With them the chip's main engine can
+take a later change in metal only, as release 1.4 did on the three-lane
+engine.
+
+
 Estimates
 =========
 

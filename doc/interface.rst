@@ -219,6 +219,13 @@ Software writes and reads the tables through ``TABLE_ADDR`` (``PARITY`` =
 word in every lane; a read names one lane, so that every copy can be checked.
 The tables are not reset, and their contents after power-up are undefined.
 
+A record reads ``sb`` from one macro and ``sb1`` from the other. In the
+lower-power revision (``halfbeak_lp``, release 1.5) a record with ``frac`` = 0
+reads only the macro of parity ``bin[0]``, since ``s = sb`` exactly, and the
+other macro is not clocked for it. Nothing that software sees changes:
+ports, registers, results and timing are those of release 1.2, and the
+other macro's contents play no part in such a record, whatever they hold.
+
 Pixel stream
 ============
 

@@ -980,3 +980,220 @@ clock gates make their leaves' clocks up to 70 ps later for registers
 whose paths had that much to spare. Run r22 lists the 642 released
 endpoints whose slack fell by more than 2 ps, by group and cause; all keep
 positive slack.
+
+Lower-power revision on mask data (release 1.5)
+===============================================
+
+The chip runs 32 four-lane engines without pause, so what one engine draws
+on the data it renders in the product sets much of the chip's power and
+thermal budget. Mask layouts are mostly rectilinear, with 45-degree edges
+and a growing share of curved ones, and with eight angle bins 45 degrees
+apart every axis-parallel or 45-degree edge has ``frac`` = 0, for which
+the interpolation gives ``s = sb`` exactly. Release 1.5, ``halfbeak_lp``,
+is a revision of the four-lane engine at 1.125 GHz that skips the table
+read that such a record does not need. Function, ports, registers, port
+timing and outline are release 1.2's, so it drops into the chip's
+floorplan in place of release 1.2's layout.
+
+Where the power goes
+--------------------
+
+Release 1.2's handed-off layout, rebuilt and held to its digest (run r24),
+was run by sign-off's power check on both workloads (run r25). At TT and
+889 ps, with 2 mW charged to each SRAM on top of its model:
+
+==========================  ==================  ==================
+Figure (mW)                 Sustained workload  Mask workload
+==========================  ==================  ==================
+Charged in all              67.76               61.89
+From the models             47.76               41.89
+Macros, charged             49.06               49.08
+Eight table macros, models  25.57               25.60
+Sequential cells            8.66                6.92
+Combinational cells         6.63                2.48
+Clock tree                  3.40                3.41
+Leakage                     1.30                1.30
+==========================  ==================  ==================
+
+The macro model puts its dynamic energy on the clock pin, 1.345 pJ an edge
+(3.03 mW for a macro clocked every cycle), and almost nothing on ``ce``,
+address or data, so a macro costs what its clock's duty costs. Each lane's
+two table macros shared one clock gate and were clocked in 99.2% of the
+cycles on the sustained workload and 99.9% on the mask workload, about
+25.6 mW together. By unit (run r25), each lane's standard cells draw about
+3.4 mW on the sustained workload and the clock tree 3.3 mW. On the mask
+workload the lanes fall to about 2.0 mW each, since a zero ``ux`` or
+``uy`` leaves rows of the dot products constant, and the whole layout to
+61.9 mW, while the macros do not move. Logic that synthesis flattened is
+counted with the unit of the registers that it feeds.
+
+Read skip
+---------
+
+For a record with ``frac`` = 0 a lane reads only the macro of parity
+``bin[0]``: axis-parallel records have even bins, 45-degree records odd
+ones. Gating ``ce`` alone would save nothing in the macro's model, so each
+table macro now has a clock gate of its own, enabled by its own read or
+write. The enables are the macros' ``ce`` registers, which the address
+stage loads one cycle ahead of the read, so the gates' enables come
+straight from registers as the other gates' do. The zero test on the
+8-bit fraction is made at the lane's entry register and travels with the
+record as a flag, off the address stage's path. As before, the macro gates
+are not held open by the reset. An APB table write or read opens exactly
+the macro that it addresses, as it did.
+
+The unread macro keeps its last output, or an unknown one after power-up
+in simulation. A zero fraction recodes to four zero Booth digits, so the
+product and its rounding bit are zero whatever that output holds, and the
+interpolation registers are not held for it: holding them would carry the
+last non-zero step of an earlier record, or an unknown one after reset,
+into later records (review row 32). The flag goes on through the
+interpolation stages to the final add, which takes ``sb`` alone, so that
+such a result never depends on the unread macro. It costs one select
+level in front of a 16-bit add that has +165.5 ps of slack at SS.
+
+Two assertions in the lane, ``even_macro_shut`` and ``odd_macro_shut``,
+hold on every rising edge of a macro's gated clock that the record being
+read is not a ``frac`` = 0 record of the other parity, so the unread
+macro's clock stays shut for either parity. They test the fraction itself,
+not the flag, and are live in every bench run on both workloads.
+Sign-off's mutants are read without assertions, and a read skip that stops
+firing changes no output, so ``make lp-mutants`` runs 24 hand-written
+mutants of the new logic through the bench with the assertions: 20 are
+caught, and the four that hold a stage's flag at 0 are equivalent for the
+reason above and pass.
+
+Mask workload
+-------------
+
+The bench's sustained workload draws its records at random angles, about
+0.4% of them with ``frac`` = 0, and stays the worst case of table reads.
+The mask workload, ``+test=mask``, is cut from a synthetic mask layout by
+``model/gen_mask.py`` with a fixed seed. A layout of 96 x 48 pixels on a
+1/16-pixel grid is split into twelve regions, each filled by one pattern:
+lines and spaces at pitches of 4, 5 and 8 pixels with line ends and jogs,
+contact arrays, L and T shapes, diagonal stripes, octagonal pads and
+chamfered bends, and circular pillars and quarter-ring bends polygonized
+into edges of 1 to 1.4 pixels. It is cut into 72 tiles of 8 x 8 pixels in
+raster order, and every edge that touches a tile gives two half-edge
+records, clipped to 3 pixels beyond the tile as the sustained workload's
+endpoints are, with ``bin`` and ``frac`` from the edge's direction as the
+sorter computes them. The expected beats come from the reference model,
+with the sustained workload's tables, ``GAIN`` and ``OFFSET``.
+
+The mix is an assumption of this plan, not measured mask data: about 70%
+of the records axis-parallel, 15% at 45 degrees and 15% at other angles.
+The generated set has 2,322 records (70.4%, 14.7% and 14.9%), 1,976 of
+them (85.1%) with ``frac`` = 0, and 6 to 72 records a tile. The run sends
+at full rate with the sink always ready and prints its window and the
+tiles, records and ``frac`` = 0 records that it counted on ``edge_*``; the
+limits of ``halfbeak_lp_mask`` bound the last three (review row 31). The
+test arrives as ``eco/mask_workload.patch``, applied to a copy of release
+1.2's four-lane source, and make stops if the patch removes or changes a
+line. On release 1.2's source it is the baseline's bench.
+
+Floorplan, grid and spare cells
+-------------------------------
+
+Die, core, keep-out, rows, macro sites, pin shapes and the M8/M9 straps
+are read from release 1.2's handed-off layout (the ECO'd one), as the
+1.25 GHz grade reads release 1.1's, and not sized from the netlist;
+sign-off's ``[frozen]`` check holds ports, pins, pin order, outline and
+the M8, M9 and V8 shapes to that layout, and the abstract is compared with
+release 1.2's. The grid is release 1.2's. After it, eight spare islands go
+in as the derivative's: the register bus block, the output stage, the
+record input and the sequencer, and one for each lane along its macro
+pair's edge of the middle band, 560 cells and 124 ties
+(``views/lp/halfbeak_lp_spare_cells.tsv``), tied, kept and outside the
+chains, so that the chip's main engine can also take a later change in
+metal only.
+
+Clock tree, scan and hold
+-------------------------
+
+The tree is built fresh with release 1.2's settings. The ten macro gates
+(eight table gates and the two edge buffers') are tapped two buffer levels
+above their leaves, as before, and the clock report gives them as a group.
+The 16 chains are ordered by clock gate, as the 1.25 GHz grade's and the
+derivative's: 15 of 439 or 440 ``clk`` flops and one of 83 ``pclk`` flops.
+
+Release 1.2 carries 3,768 hold buffers, 12% of its cells, most on scan hops
+between gated branches, repaired to 22 ps on placement's estimated wires.
+Here hold is repaired to what sign-off needs. After the tree only the
+misses that the placed wires show are mended (margin 0); the repair on the
+global routes, which reads hold about 4 ps better than the extracted
+layout does, keeps 12 ps, which leaves the 4 to 6 ps that a chip's flat
+timing reads worse than a block alone. With the chains ordered by gate
+that takes 523 hold buffers (163 on scan hops,
+360 functional), against the bound of 1,884. The worst hold at
+sign-off is +4.3 ps, at two chain heads fed from ``scan_in``
+pins in ``shift`` at FF, whose input delay sign-off takes from another
+reference flop than the flow does; in ``func`` it is +11.0 ps.
+
+The leakage recovery keeps 10 ps of setup and, at each swap, the hold
+slack of the swapped cell's pins and drivers at 15 ps or where it was.
+Those pins' slack does not cover every scene, and from a start at 4.8 ps
+the first recovery of this layout left 4.5 ps (run r26). With hold
+repaired to sign-off's needs the layout starts below the recovery's
+margin, so for this level each swap also holds the worst hold slack of
+all scenes.
+
+Budget
+------
+
+The new enables are short: each gate's enable is a ``ce`` register, and
+the fraction's zero test sits in the entry stage, which has the whole
+cycle for an 8-input NOR. The eight macro gates move the macros' clock
+arrival, which is timed again at SS and FF against their address and data
+registers. The select in front of the final add is one gate level on a
+path that release 1.2 met with room to spare. The closed layout has
++95.6 ps of setup at SS, against release 1.2's +105.4 ps before
+recovery, and the recovery takes it to +10.3 ps, as before.
+
+Estimate and goals
+------------------
+
+The plan's estimate was 67.8 mW on the sustained workload (the skip fires
+for 0.4% of its records) and about 57 mW on the mask workload, with 38.9
+mW in the macros, from 8 x 3.03 mW x 0.99 = 24.0 mW of table-macro clock
+of which 0.85 x 0.5 stops. The goals are 68.0 mW on the sustained
+workload, and on the mask workload 60.0 mW in all and 40.0 mW in the
+macros; a skip that missed the 45-degree records would save only about
+8.4 mW and leave the macros at about 40.7 mW (review row 30). The drop is
+held within 1.2% on each rail (review row 29), since the chip's grid was
+sized to what release 1.2's engine leaves of the 3%.
+
+Figures
+-------
+
+Run r27 signed off the closed and recovered layouts on the sustained
+workload and the recovered one on the mask workload; release 1.2's figures
+come from its rebuilt layout (runs r24 and r25) and its records.
+
+======================================  =========================  =========================
+Figure (TT unless named)                Release 1.2                Release 1.5
+======================================  =========================  =========================
+Power, sustained workload (charged)     67.76 mW                   67.29 mW
+Macros of it (charged)                  49.06 mW                   48.99 mW
+Power, mask workload (charged)          61.89 mW                   51.09 mW
+Macros of it (charged)                  49.08 mW                   38.63 mW
+Table macros' clock duty, mask          99.9%                      85.2% even, 29.6% odd
+Setup at SS, closed / handed off        +10.3 / +3.2 ps            +95.6 / +10.3 ps
+Hold, closed / handed off               +16.6 / +16.7 ps           +4.3 / +4.4 ps
+Hold buffers (scan, functional, both)   3,768 (3,150, 464, 154)    523 (163, 360, 0)
+Placed cells, cell area                 31,618, 5,172.9 um2        29,182, 5,028.6 um2
+Leakage, macros included                1.2950 mW                  1.2953 mW
+Vt mix, SLVT / RVT                      0.2% / 97.6%               0.3% / 97.2%
+Static drop, ``VDD`` / ``VSS``          1.17% / 1.08%              1.06% / 0.91%
+======================================  =========================  =========================
+
+Release 1.2's closed figures are release 1.1's recovered layout, on which
+its ECO was made. The read skip saves 10.4 mW of macro power on the mask
+workload and 10.8 mW in all; on the sustained workload, where it fires for
+0.4% of the records, the layout draws 0.5 mW less than release 1.2's,
+mostly from its 3,245 fewer hold buffers and a smaller tree. The table
+macros' part falls by about 0.12 mW for each percentage point of records
+with ``frac`` = 0, from 48.99 mW at 0.4% to 38.63 mW at 85.1%, which is
+how a chip can scale the figure to its own masks. The drop's peak moved
+from the clock tree's root buffers to lane 0's dot-product registers on
+``VDD`` and to a cell in the north band on ``VSS``.

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 r26: layouts of the lower-power revision, hold and recovery
-==========================================================
+===========================================================
 
 The revision's flow (``GRADE=lp``) ran from the synthesis of the read
 skip's source to GDS three times, each with the floorplan read from
