@@ -1990,15 +1990,26 @@ lp-power:
 
 # Sign-off of release 1.5
 # Release 1.2's layout, rebuilt and held to its digest, then the revision's
-# flow, recovery and hand-off views. Its closed and recovered layouts are
-# signed off as a level, each followed by the project's own checks, and the
-# recovered one once more on the mask workload. The rules of the earlier
+# flow, recovery and hand-off views, with its abstract held to release
+# 1.2's. The three sign-off runs, of the closed and recovered layouts and of
+# the recovered one on the mask workload, then go side by side, and the
+# project's own checks on both layouts follow. The rules of the earlier
 # releases stay as they were.
-.PHONY: signoff-release-1.5
+.PHONY: signoff-release-1.5 lp-signoff-closed lp-signoff-recovered lp-signoff-mask
 
 signoff-release-1.5:
 	$(MAKE) -j1 lp-reference lp-reference-fails
 	$(MAKE) -j1 lp-src mask-src
-	$(MAKE) -j1 signoff-level GRADE=lp
-	signoff run signoff/$(TOP)_lp_mask.toml $(SIGNOFF_ARGS)
+	$(MAKE) -j1 handoff check-abstract check-abstract-fails GRADE=lp
+	$(MAKE) -j3 --output-sync=target lp-signoff-closed lp-signoff-recovered lp-signoff-mask
+	$(MAKE) -j1 level-checks GRADE=lp
 	$(MAKE) -j1 lp-power
+
+lp-signoff-closed:
+	signoff run signoff/$(TOP)_lp.toml $(SIGNOFF_ARGS)
+
+lp-signoff-recovered:
+	signoff run signoff/$(TOP)_lp_recovered.toml $(SIGNOFF_ARGS)
+
+lp-signoff-mask:
+	signoff run signoff/$(TOP)_lp_mask.toml $(SIGNOFF_ARGS)
