@@ -171,6 +171,85 @@ halfbeak_l3_recovered,setup_slack_ns,0.011431
 halfbeak_l3_recovered,synth_cells,20969
 halfbeak_l3_recovered,timed_endpoints,23643
 halfbeak_l3_recovered,wire_length_um,156537
+halfbeak_lp,bench_cycles,37283
+halfbeak_lp,bench_idle_end_ns,107158
+halfbeak_lp,bench_idle_start_ns,105380
+halfbeak_lp,bench_mask_end_ns,105171
+halfbeak_lp,bench_mask_frac_zero_records,1976
+halfbeak_lp,bench_mask_records,2322
+halfbeak_lp,bench_mask_start_ns,72112
+halfbeak_lp,bench_mask_tiles,72
+halfbeak_lp,bench_records,2312
+halfbeak_lp,bench_tile_overhead_cycles,24
+halfbeak_lp,bench_tiles,72
+halfbeak_lp,bench_workload_end_ns,105255
+halfbeak_lp,bench_workload_start_ns,72112
+halfbeak_lp,cell_area_um2,5028.61
+halfbeak_lp,core_area_um2,22027.2
+halfbeak_lp,die_area_um2,22353.6
+halfbeak_lp,excepted_endpoints,1018
+halfbeak_lp,exceptions,19
+halfbeak_lp,hold_slack_ns,0.004303
+halfbeak_lp,max_delays_ns,15.889
+halfbeak_lp,period_ns,0.889
+halfbeak_lp,power_mw,67.3454
+halfbeak_lp,setup_slack_ns,0.095575
+halfbeak_lp,synth_cells,25969
+halfbeak_lp,timed_endpoints,28201
+halfbeak_lp,wire_length_um,200983
+halfbeak_lp_mask,bench_cycles,37283
+halfbeak_lp_mask,bench_idle_end_ns,107158
+halfbeak_lp_mask,bench_idle_start_ns,105380
+halfbeak_lp_mask,bench_mask_end_ns,105171
+halfbeak_lp_mask,bench_mask_frac_zero_records,1976
+halfbeak_lp_mask,bench_mask_records,2322
+halfbeak_lp_mask,bench_mask_start_ns,72112
+halfbeak_lp_mask,bench_mask_tiles,72
+halfbeak_lp_mask,bench_records,2312
+halfbeak_lp_mask,bench_tile_overhead_cycles,21
+halfbeak_lp_mask,bench_tiles,72
+halfbeak_lp_mask,bench_workload_end_ns,105255
+halfbeak_lp_mask,bench_workload_start_ns,72112
+halfbeak_lp_mask,cell_area_um2,5028.61
+halfbeak_lp_mask,core_area_um2,22027.2
+halfbeak_lp_mask,die_area_um2,22353.6
+halfbeak_lp_mask,excepted_endpoints,1018
+halfbeak_lp_mask,exceptions,19
+halfbeak_lp_mask,hold_slack_ns,0.004435
+halfbeak_lp_mask,mask_frac_zero_share,0.850991
+halfbeak_lp_mask,max_delays_ns,15.889
+halfbeak_lp_mask,period_ns,0.889
+halfbeak_lp_mask,power_mw,51.0874
+halfbeak_lp_mask,setup_slack_ns,0.010312
+halfbeak_lp_mask,synth_cells,25969
+halfbeak_lp_mask,timed_endpoints,28201
+halfbeak_lp_mask,wire_length_um,200983
+halfbeak_lp_recovered,bench_cycles,37283
+halfbeak_lp_recovered,bench_idle_end_ns,107158
+halfbeak_lp_recovered,bench_idle_start_ns,105380
+halfbeak_lp_recovered,bench_mask_end_ns,105171
+halfbeak_lp_recovered,bench_mask_frac_zero_records,1976
+halfbeak_lp_recovered,bench_mask_records,2322
+halfbeak_lp_recovered,bench_mask_start_ns,72112
+halfbeak_lp_recovered,bench_mask_tiles,72
+halfbeak_lp_recovered,bench_records,2312
+halfbeak_lp_recovered,bench_tile_overhead_cycles,24
+halfbeak_lp_recovered,bench_tiles,72
+halfbeak_lp_recovered,bench_workload_end_ns,105255
+halfbeak_lp_recovered,bench_workload_start_ns,72112
+halfbeak_lp_recovered,cell_area_um2,5028.61
+halfbeak_lp_recovered,core_area_um2,22027.2
+halfbeak_lp_recovered,die_area_um2,22353.6
+halfbeak_lp_recovered,excepted_endpoints,1018
+halfbeak_lp_recovered,exceptions,19
+halfbeak_lp_recovered,hold_slack_ns,0.004435
+halfbeak_lp_recovered,max_delays_ns,15.889
+halfbeak_lp_recovered,period_ns,0.889
+halfbeak_lp_recovered,power_mw,67.2939
+halfbeak_lp_recovered,setup_slack_ns,0.010312
+halfbeak_lp_recovered,synth_cells,25969
+halfbeak_lp_recovered,timed_endpoints,28201
+halfbeak_lp_recovered,wire_length_um,200983
 halfbeak_recovered,bench_cycles,37283
 halfbeak_recovered,bench_idle_end_ns,107158
 halfbeak_recovered,bench_idle_start_ns,105380
