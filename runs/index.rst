@@ -7,9 +7,10 @@ setup at SS and the worst hold of every corner and mode, against the
 grade's period (889 ps, or 800 ps for the 1.25 GHz grade in runs r08 to
 r10 and for the second figure of runs r12 to r15; runs r16 to r18 are the
 three-lane derivative at 889 ps, and give the closed and the recovered
-layout's figures where there are two, and runs r20 to r23 its clamp
-count) with 27 ps setup
-uncertainty and 5% derates. Overflow is the global
+layout's figures where there are two, runs r20 to r23 its clamp count, and
+runs r24 to r28 the four-lane engine's release 1.2 layout and its
+lower-power revision at 889 ps) with 27 ps setup uncertainty and 5%
+derates. Overflow is the global
 router's count of edges short of tracks, and DRC the router's and the
 kit's deck's markers. Area is the netlist's cell and macro area in um2. A
 dash means the stage did not reach that figure. Slacks rest on the SRAMs'
@@ -218,6 +219,48 @@ typical-only view and are estimates.
      - 0
      - 0
      - as r22
+   * - r24
+     - release 1.2's 1.125 GHz layout rebuilt at its release commit, digest
+     - +3.2
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 12,195 (5,173 cells, 7,022 macros)
+   * - r25
+     - release 1.2's layout, power on the sustained and mask workloads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - as r24
+   * - r26
+     - lower-power revision, three layouts to GDS; hold margin at global
+       route, recovery with the global hold guard
+     - +95.9, +95.6, +10.0
+     - 0
+     - +4.5, +4.3, +4.8
+     - 0
+     - 0
+     - 12,051 (5,029 cells, 7,022 macros)
+   * - r27
+     - lower-power revision, closed and recovered layouts and the mask
+       workload, whole sign-off (PASS, three configurations)
+     - +95.6, +10.3
+     - 0
+     - +4.3, +4.4
+     - 0
+     - 0
+     - as r26
+   * - r28
+     - release run of release 1.5 from a clean checkout (PASS, three configurations)
+     - +95.6, +10.3
+     - 0
+     - +4.3, +4.4
+     - 0
+     - 0
+     - as r26
 
 Records:
 
@@ -273,3 +316,16 @@ Records:
   used, the nets and masks changed, the released endpoints that lost slack
   and why, and the project's own checks
 - ``r23_release.rst``: the release run of release 1.4
+- ``r24_release_1.2_rebuild.rst``: the clean rebuild of release 1.2's
+  1.125 GHz layout and the digest that the revision's floorplan and frozen
+  checks are held to
+- ``r25_baseline_power.rst``: release 1.2's layout on the sustained and
+  mask workloads, power by group, unit and macro with each macro's clock
+  duty
+- ``r26_lp_layouts.rst``: the lower-power revision's layouts, the hold
+  margin at global route, the chain heads in ``shift``, and the recovery
+  that needed the global hold guard
+- ``r27_lp_signoff.rst``: sign-off of the revision's closed and recovered
+  layouts and of the recovered one on the mask workload, power before and
+  after, drop, hold buffers, the project's own checks and the mutants
+- ``r28_release.rst``: the release run of release 1.5
