@@ -1147,8 +1147,9 @@ cycle for an 8-input NOR. The eight macro gates move the macros' clock
 arrival, which is timed again at SS and FF against their address and data
 registers. The select in front of the final add is one gate level on a
 path that release 1.2 met with room to spare. The closed layout has
-+95.6 ps of setup at SS, against release 1.2's +105.4 ps before
-recovery, and the recovery takes it to +10.3 ps, as before.
++95.6 ps of setup at SS, against +105.4 ps for release 1.1's closed
+layout, on which release 1.2 was built, and the recovery takes it to
++10.3 ps, as before.
 
 Estimate and goals
 ------------------
