@@ -55,7 +55,7 @@ set islands [list \
   lane0 [pair_middle $tables 0] [expr {[[dict get $tables 0 even] yMax] + [um 4]}] 12 \
   lane1 [pair_middle $tables 1] [expr {[[dict get $tables 1 even] yMax] + [um 4]}] 12]
 if {[dict exists $tables 3]} {
-  set level halfbeak_lp
+  set level [expr {[info exists ::env(SPARE_LEVEL)] ? $::env(SPARE_LEVEL) : "halfbeak_lp"}]
   lappend islands \
     lane2 [pair_middle $tables 2] [expr {[[dict get $tables 2 even] yMin] - [um 4]}] 12 \
     lane3 [pair_middle $tables 3] [expr {[[dict get $tables 3 even] yMin] - [um 4]}] 12
