@@ -15,20 +15,24 @@ NUM_CORES ?= 4
 # from a copy of release 1.2's source with LANES = 3, in its own outline.
 # GRADE=lp is the lower-power revision of release 1.5, in build/lp/: release
 # 1.2's four-lane source with the read skip, as a drop-in for release 1.2's
-# layout, with spare cells. Each has its own constraints, flow settings and
-# sign-off level.
+# layout, with spare cells. GRADE=mbist is the memory BIST revision of
+# release 1.6, in build/mbist/: release 1.5's source with the BIST, as a
+# drop-in for release 1.5's layout. Each has its own constraints, flow
+# settings and sign-off level.
 GRADE     ?=
 LEVEL     := $(TOP)$(if $(GRADE),_$(GRADE))
 BUILD     := build$(if $(GRADE),/$(GRADE))
-DROPIN    := $(filter fast lp,$(GRADE))
+DROPIN    := $(filter fast lp mbist,$(GRADE))
 DERIVATIVE := $(filter l3,$(GRADE))
-REVISION  := $(filter lp,$(GRADE))
+REVISION  := $(filter lp mbist,$(GRADE))
 SPARES    := $(DERIVATIVE)$(REVISION)
 FLOW_CONFIG   := flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW_SETTINGS := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG))
 RELEASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 L3_SRC    := build/l3/src
 LP_SRC    := build/lp/src
+MBIST_SRC := build/mbist/src
+REVISION_SRC := build/$(REVISION)/src
 ifneq ($(DERIVATIVE),)
 LANES     := 3
 RTL_FILES := $(patsubst rtl/%,$(L3_SRC)/rtl/%,$(RELEASE_RTL_FILES))
@@ -36,9 +40,9 @@ DESIGN_FILE := design_l3.json
 SPARE_CELLS := build/l3/flow/results/asap7/$(TOP)/base/spare_cells.tsv
 endif
 ifneq ($(REVISION),)
-RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RELEASE_RTL_FILES))
-DESIGN_FILE := design_lp.json
-SPARE_CELLS := build/lp/flow/results/asap7/$(TOP)/base/spare_cells.tsv
+DESIGN_FILE := design_$(REVISION).json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+SPARE_CELLS := build/$(REVISION)/flow/results/asap7/$(TOP)/base/spare_cells.tsv
 endif
 ifndef RTL_FILES
 RTL_FILES := $(RELEASE_RTL_FILES)
@@ -89,7 +93,7 @@ define stamp
 endef
 
 # Synthesis
-$(STAMPS)/synth.sum: FORCE $(if $(DERIVATIVE),$(L3_SRC)/applied) $(if $(REVISION),$(LP_SRC)/applied)
+$(STAMPS)/synth.sum: FORCE $(if $(DERIVATIVE),$(L3_SRC)/applied) $(if $(REVISION),$(REVISION_SRC)/applied)
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk,LANES=$(LANES) SDC=$(SDC))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
@@ -112,8 +116,13 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_SETTINGS) flow/floorplan
 # read from the closed layout of the 1.125 GHz grade, which must be built
 # first. CI, which has no closed layout, reads the placed one; the two hold
 # the same outline, rows, keep-out, pins, macros and grid. The lower-power
-# revision reads the layout that release 1.2 handed off, its ECO'd one.
+# revision reads the layout that release 1.2 handed off, its ECO'd one, and
+# the memory BIST revision the one that release 1.5 handed off.
+ifeq ($(GRADE),mbist)
+DROPIN_REFERENCE ?= build/lp/flow/final_recovered/$(TOP).def
+else
 DROPIN_REFERENCE ?= build/flow/$(if $(REVISION),final_eco1,final)/$(TOP).def
+endif
 FLOORPLAN_SOURCE := $(BUILD)/floorplan_source.tcl
 
 $(FLOORPLAN_SOURCE): FORCE
@@ -503,9 +512,13 @@ ifneq ($(DERIVATIVE),)
 	$(MAKE) l3-src-fails count-bench count-bench-fails
 	$(MAKE) count-bench COUNT_BENCH_RTL=$(L3_SRC)/rtl COUNT_BENCH_DIR=build/l3/count_bench
 endif
-ifneq ($(REVISION),)
+ifeq ($(GRADE),lp)
 	$(MAKE) lp-src-fails mask-patch-fails
 	$(MAKE) count-bench COUNT_BENCH_RTL=$(LP_SRC)/rtl COUNT_BENCH_DIR=build/lp/count_bench
+endif
+ifeq ($(GRADE),mbist)
+	$(MAKE) mbist-src-fails mbist-tests-fails
+	$(MAKE) count-bench COUNT_BENCH_RTL=$(MBIST_SRC)/rtl COUNT_BENCH_DIR=build/mbist/count_bench
 endif
 
 # Timing and electrical checks only, between layouts
@@ -633,7 +646,7 @@ endif
 
 # A speed grade's abstract must have the released outline and pins, and the
 # lower-power revision's those of release 1.2's.
-RELEASED_LEF := views/$(if $(REVISION),eco1/)$(TOP).lef
+RELEASED_LEF := $(if $(filter mbist,$(GRADE)),views/lp/$(TOP)_lp.lef,views/$(if $(REVISION),eco1/)$(TOP).lef)
 ABSTRACT_BAD := $(HANDOFF_DIR)/abstract_fails
 
 .PHONY: check-abstract check-abstract-fails
@@ -2013,3 +2026,120 @@ lp-signoff-recovered:
 
 lp-signoff-mask:
 	signoff run signoff/$(TOP)_lp_mask.toml $(SIGNOFF_ARGS)
+
+# Memory BIST revision (release 1.6)
+# Its source is release 1.5's with eco/mbist.patch, which adds the BIST, and
+# its tests come in eco/mbist_tests.patch, which may only add lines, to the
+# testbench and to a copy of the memory model that plants faults. Both are
+# applied to a copy in build/mbist/src, which must differ from release
+# 1.5's by exactly the two patches.
+MBIST_DIR         := build/mbist
+MBIST_PATCH       := eco/mbist.patch
+MBIST_TESTS_PATCH := eco/mbist_tests.patch
+MBIST_BASE        := $(MBIST_DIR)/base
+
+.PHONY: mbist-src mbist-src-check mbist-src-fails
+
+$(MBIST_DIR)/stamps/src.sum: FORCE
+	$(call stamp,$(MBIST_PATCH) $(wildcard $(MBIST_TESTS_PATCH)) tb/models/fakeram_256x64.sv,)
+
+$(MBIST_SRC)/applied: $(MBIST_DIR)/stamps/src.sum $(LP_SRC)/applied
+	rm -rf $(MBIST_SRC) $(MBIST_BASE)
+	mkdir -p $(MBIST_BASE)/tb/models
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(MBIST_BASE)/
+	cp tb/models/fakeram_256x64.sv $(MBIST_BASE)/tb/models/
+	cp -r $(MBIST_BASE) $(MBIST_SRC)
+	patch -p1 -s -d $(MBIST_SRC) < $(MBIST_PATCH)
+	$(if $(wildcard $(MBIST_TESTS_PATCH)),$(call adds_only_check,$(MBIST_TESTS_PATCH)))
+	$(if $(wildcard $(MBIST_TESTS_PATCH)),patch -p1 -s -d $(MBIST_SRC) < $(MBIST_TESTS_PATCH))
+	cat $(MBIST_PATCH) $(wildcard $(MBIST_TESTS_PATCH)) > $(MBIST_DIR)/patches.diff
+	$(call patch_only_check,$(MBIST_SRC),$(MBIST_BASE),$(MBIST_DIR)/patches.diff)
+	touch $@
+
+mbist-src: $(MBIST_SRC)/applied
+
+# The copy must fail its check on one more change than the patches, here a
+# blank line in the controller.
+MBIST_SRC_BAD := $(MBIST_DIR)/src_fails
+
+mbist-src-check:
+	$(call patch_only_check,$(MBIST_SRC_CHECK),$(MBIST_BASE),$(MBIST_DIR)/patches.diff)
+
+mbist-src-fails: $(MBIST_SRC)/applied
+	rm -rf $(MBIST_SRC_BAD)
+	mkdir -p $(MBIST_SRC_BAD)
+	cp -r $(MBIST_SRC) $(MBIST_SRC_BAD)/src
+	sed -i '1a\\' $(MBIST_SRC_BAD)/src/rtl/hb_mbist.sv
+	status=0; $(MAKE) --no-print-directory mbist-src-check MBIST_SRC_CHECK=$(MBIST_SRC_BAD)/src \
+	  > $(MBIST_SRC_BAD)/check.log 2>&1 || status=$$?; cat $(MBIST_SRC_BAD)/check.log; test $$status -ne 0
+	grep -q "in more than $(MBIST_DIR)/patches.diff" $(MBIST_SRC_BAD)/check.log
+
+# Release 1.5's layout
+# The revision is a drop-in for the layout that release 1.5 handed off,
+# rebuilt from committed files (release 1.2's layout first, then the
+# lower-power revision's flow and recovery) and held to the digest of
+# release 1.5's release run.
+MBIST_REFERENCE_DEF := build/lp/flow/final_recovered/$(TOP).def
+MBIST_DIGESTS       := eco/release_1.5.sha256
+MBIST_REFERENCE_BAD := $(MBIST_DIR)/reference_fails
+
+.PHONY: mbist-reference mbist-reference-fails
+
+mbist-reference:
+	$(MAKE) -j1 lp-reference
+	$(MAKE) -j1 lp-src mask-src
+	$(MAKE) -j1 recover GRADE=lp
+	python3 scripts/release_digests.py $(MBIST_DIGESTS) $(MBIST_REFERENCE_DEF)
+
+# The check must fail on a copy of that layout with one pin moved.
+mbist-reference-fails:
+	rm -rf $(MBIST_REFERENCE_BAD)
+	mkdir -p $(MBIST_REFERENCE_BAD)
+	awk '/^ *- pix_tlast / { pin = 1 } pin && /\+ (FIXED|PLACED) \(/ && !done { sub(/\( [0-9]+/, "&0"); done = 1 } { print }' \
+	  $(MBIST_REFERENCE_DEF) > $(MBIST_REFERENCE_BAD)/$(TOP).def
+	! cmp -s $(MBIST_REFERENCE_DEF) $(MBIST_REFERENCE_BAD)/$(TOP).def
+	status=0; python3 scripts/release_digests.py $(MBIST_DIGESTS) $(MBIST_REFERENCE_DEF)=$(MBIST_REFERENCE_BAD)/$(TOP).def \
+	  > $(MBIST_REFERENCE_BAD)/check.log || status=$$?; cat $(MBIST_REFERENCE_BAD)/check.log; test $$status -eq 1
+	grep -q '^FAIL $(MBIST_REFERENCE_DEF): .* is not the release' $(MBIST_REFERENCE_BAD)/check.log
+
+# Power of the revision on its three workloads, by group, unit and macro,
+# from the sign-off runs of its handed-off layout
+.PHONY: mbist-power
+
+mbist-power:
+	$(POWER_BREAKDOWN) --signoff build/signoff/$(TOP)_mbist_recovered --netlist $(MBIST_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
+	  --title "Release 1.6, sustained workload" --out $(MBIST_DIR)/power_workload.txt
+	$(POWER_BREAKDOWN) --signoff build/signoff/$(TOP)_mbist_mask --netlist $(MBIST_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
+	  --title "Release 1.6, mask workload" --out $(MBIST_DIR)/power_mask.txt
+	$(POWER_BREAKDOWN) --signoff build/signoff/$(TOP)_mbist_test --netlist $(MBIST_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
+	  --title "Release 1.6, memory test, table phase" --out $(MBIST_DIR)/power_test.txt
+
+# Sign-off of release 1.6
+# Release 1.5's layout, rebuilt and held to its digest, then the revision's
+# flow, recovery and hand-off views, with its abstract held to release
+# 1.5's. The four sign-off runs, of the closed and recovered layouts and of
+# the recovered one on the mask workload and on the memory test, then go
+# side by side, and the project's own checks on both layouts follow.
+.PHONY: signoff-release-1.6 mbist-signoff-closed mbist-signoff-recovered mbist-signoff-mask mbist-signoff-test
+
+signoff-release-1.6:
+	$(MAKE) -j1 mbist-reference mbist-reference-fails
+	$(MAKE) -j1 mbist-src
+	$(MAKE) -j1 handoff check-abstract check-abstract-fails GRADE=mbist
+	$(MAKE) -j4 --output-sync=target mbist-signoff-closed mbist-signoff-recovered mbist-signoff-mask mbist-signoff-test
+	$(MAKE) -j1 level-checks GRADE=mbist
+	$(MAKE) -j1 mbist-power
+
+mbist-signoff-closed:
+	signoff run signoff/$(TOP)_mbist.toml $(SIGNOFF_ARGS)
+
+mbist-signoff-recovered:
+	signoff run signoff/$(TOP)_mbist_recovered.toml $(SIGNOFF_ARGS)
+
+mbist-signoff-mask:
+	signoff run signoff/$(TOP)_mbist_mask.toml $(SIGNOFF_ARGS)
+
+mbist-signoff-test:
+	signoff run signoff/$(TOP)_mbist_test.toml $(SIGNOFF_ARGS)
+
+-include make/mbist_bench.mk

@@ -75,6 +75,13 @@ set_propagated_clock [all_clocks]
 # while shift times them from the mean arrival of their chain's clock.
 # The flow times them so too, so that hold repair pads the chain heads.
 # A minimum delay alone would not take the reference pin, hence both.
+# SCAN_IN_HOLD_MARGIN, where set, moves the minimum delay earlier by that
+# many ps, for the chain heads' hold that the global routes read better
+# than the extracted layout.
+set scan_in_early 0
+if {[info exists ::env(SCAN_IN_HOLD_MARGIN)]} {
+  set scan_in_early $::env(SCAN_IN_HOLD_MARGIN)
+}
 set chain_list [open $::env(RESULTS_DIR)/scan_chains.tsv]
 while {[gets $chain_list line] >= 0} {
   lassign [split $line "\t"] chain domain scan_in
@@ -88,7 +95,7 @@ unset_path_exceptions -hold -from [get_ports [array names chain_clock]]
 foreach {scan_in domain} [array get chain_clock] {
   set outside [at_mean_arrival $domain]
   set_input_delay {*}$outside -max 0 [get_ports $scan_in]
-  set_input_delay {*}$outside -min 0 [get_ports $scan_in]
+  set_input_delay {*}$outside -min [expr {-$scan_in_early}] [get_ports $scan_in]
 }
 
 estimate_parasitics -placement
