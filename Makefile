@@ -269,12 +269,13 @@ bench-lanes3:
 # synthesis. The flow's own make runs its stages in order, so each side
 # runs its make with one job.
 ci:
-	$(MAKE) -j1 eco-src l3-src l3-eco-src mask-src lp-src
-	$(MAKE) -j5 --output-sync=target ci-release ci-eco-bench ci-l3-bench ci-l3-flow ci-lp-bench
-	$(MAKE) -j4 --output-sync=target ci-eco ci-eco-fast ci-l3-eco-bench ci-lp-flow
+	$(MAKE) -j1 eco-src l3-src l3-eco-src mask-src lp-src mbist-src
+	$(MAKE) -j6 --output-sync=target ci-release ci-eco-bench ci-l3-bench ci-l3-flow ci-lp-bench ci-mbist-bench
+	$(MAKE) -j5 --output-sync=target ci-eco ci-eco-fast ci-l3-eco-bench ci-lp-flow ci-mbist-flow
 	$(MAKE) -j1 ci-l3-eco
 
-.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow ci-l3-eco-bench ci-l3-eco ci-lp-bench ci-lp-flow
+.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow ci-l3-eco-bench ci-l3-eco ci-lp-bench ci-lp-flow \
+  ci-mbist-bench ci-mbist-flow
 
 ci-release:
 	$(MAKE) -j1 model-test bench ci-flow
@@ -320,6 +321,21 @@ ci-lp-bench:
 
 ci-lp-flow:
 	$(MAKE) -j1 ci-flow GRADE=lp DROPIN_REFERENCE=$(PLACED_DEF)
+
+# The memory BIST revision of release 1.6: its source and test patch
+# checks, bench with the fault-planting memory model, coverage and mutants,
+# the unit bench of the tile counter on it, the BIST's assertions, the
+# reset simulation's failing case and hand-written mutants, and its flow
+# through global placement on release 1.1's placed layout, which holds the
+# outline, rows, keep-out, pins, macros and grid that release 1.5 kept.
+ci-mbist-bench:
+	$(MAKE) -j1 mbist-src mbist-src-fails mbist-tests-fails reset-xsim-mbist-fails
+	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(MBIST_SRC)/rtl COUNT_BENCH_DIR=$(MBIST_DIR)/count_bench
+	$(MAKE) -j1 mbist-bench mbist-bench-fails mbist-assert-fails mbist-mutants mbist-mutants-fails
+	signoff run signoff/$(TOP)_mbist.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_mbist
+
+ci-mbist-flow:
+	$(MAKE) -j1 ci-flow GRADE=mbist DROPIN_REFERENCE=$(PLACED_DEF)
 
 ci-eco:
 	$(MAKE) -j1 eco-ci
@@ -517,7 +533,7 @@ ifeq ($(GRADE),lp)
 	$(MAKE) count-bench COUNT_BENCH_RTL=$(LP_SRC)/rtl COUNT_BENCH_DIR=build/lp/count_bench
 endif
 ifeq ($(GRADE),mbist)
-	$(MAKE) mbist-src-fails mbist-tests-fails
+	$(MAKE) mbist-src-fails mbist-tests-fails reset-xsim-mbist-fails
 	$(MAKE) count-bench COUNT_BENCH_RTL=$(MBIST_SRC)/rtl COUNT_BENCH_DIR=build/mbist/count_bench
 endif
 
@@ -2073,6 +2089,27 @@ mbist-src-fails: $(MBIST_SRC)/applied
 	status=0; $(MAKE) --no-print-directory mbist-src-check MBIST_SRC_CHECK=$(MBIST_SRC_BAD)/src \
 	  > $(MBIST_SRC_BAD)/check.log 2>&1 || status=$$?; cat $(MBIST_SRC_BAD)/check.log; test $$status -ne 0
 	grep -q "in more than $(MBIST_DIR)/patches.diff" $(MBIST_SRC_BAD)/check.log
+
+# The reset simulation must fail on a copy of the RTL whose BIST results
+# (the third reset branch of the controller) have no reset, through an
+# unknown MBIST_STATUS.
+MBIST_XSIM_BAD := $(MBIST_DIR)/reset_xsim_fails
+
+.PHONY: reset-xsim-mbist-fails
+
+reset-xsim-mbist-fails: $(MBIST_SRC)/applied
+	rm -rf $(MBIST_XSIM_BAD)
+	mkdir -p $(MBIST_XSIM_BAD)
+	cp -r $(MBIST_SRC)/rtl $(MBIST_XSIM_BAD)/rtl
+	awk '/if \(!rst_n\) begin/ && ++branch == 3 { sub(/!rst_n/, "1'"'"'b0") } { print }' $(MBIST_SRC)/rtl/hb_mbist.sv \
+	  > $(MBIST_XSIM_BAD)/rtl/hb_mbist.sv
+	! cmp -s $(MBIST_SRC)/rtl/hb_mbist.sv $(MBIST_XSIM_BAD)/rtl/hb_mbist.sv
+	python3 -c 'import json, sys; d = json.load(open("design_mbist.json")); \
+	  d["files"] = [f.replace("$(MBIST_SRC)/", "$(MBIST_XSIM_BAD)/") for f in d["files"]]; json.dump(d, sys.stdout)' \
+	  > $(MBIST_XSIM_BAD)/design.json
+	status=0; python3 scripts/reset_xsim.py rtl --design $(MBIST_XSIM_BAD)/design.json --simulator "$(SIMULATE)" \
+	  --out $(MBIST_XSIM_BAD) > $(MBIST_XSIM_BAD)/check.log || status=$$?; cat $(MBIST_XSIM_BAD)/check.log; test $$status -eq 1
+	grep -q '^rtl: MBIST_STATUS reads [0-9a-fA-F]*[xXzZ]' $(MBIST_XSIM_BAD)/check.log
 
 # Release 1.5's layout
 # The revision is a drop-in for the layout that release 1.5 handed off,

@@ -119,6 +119,7 @@ proc groups_of {name master} {
     {^(u_edge_in|u_sequencer|u_edge_buf_\d)\.} { set groups [list "west strip"] }
     {^u_out_stage\.} { set groups [list "east strip"] }
     {^(u_csr|u_apb_if)\.} { set groups [list "CSR/APB"] }
+    {^u_mbist\.} { set groups [list "memory BIST"] }
     {^u_rst_sync_} { set groups [list "reset synchronizers"] }
     default { error "sink $name belongs to no group" }
   }

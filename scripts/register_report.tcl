@@ -115,7 +115,7 @@ proc reason_for {name kind} {
 proc unit_of {name} {
   switch -regexp -matchvar match -- $name {
     {^g_lane\[(\d+)\]\.} { return "lane [lindex $match 1]" }
-    {^(u_edge_in|u_sequencer|u_out_stage|u_csr|u_apb_if)\.} { return [lindex $match 1] }
+    {^(u_edge_in|u_sequencer|u_out_stage|u_csr|u_apb_if|u_mbist)\.} { return [lindex $match 1] }
     {^u_edge_buf(?:_gate)?_(\d+)\.} { return "u_edge_buf_[lindex $match 1]" }
     {^u_rst_sync_} { return "reset synchronizers" }
   }

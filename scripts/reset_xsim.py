@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation: no control output may be unknown once both resets are released."""
+"""Four-state reset simulation: no control output or memory BIST status may be unknown once both resets are released."""
 
 import argparse
 import json
@@ -68,8 +68,12 @@ def check(design, log):
             failures += bool(unknown)
     for access, read_data in zip(accesses, data):
         print(f"{design}: {access}, read data {read_data}")
-    if len(accesses) != 2 or any("x" in access.lower() for access in accesses):
+    if len(accesses) != 3 or len(data) != 3 or any("x" in access.lower() for access in accesses):
         print(f"{design}: the accesses after reset did not end with a known response")
+        failures += 1
+    # The memory BIST's status (an error and zero data on engines without one)
+    elif any(ch in "xXzZ" for ch in data[1]):
+        print(f"{design}: MBIST_STATUS reads {data[1]} after reset")
         failures += 1
     return 1 if failures else 0
 

@@ -87,9 +87,10 @@ module reset_xsim_tb;
     checking = 1'b1;
     $display("RELEASED %0t", $time);
 
-    // Read of STATUS, then RUN set so that the record input opens
+    // Reads of STATUS and MBIST_STATUS, then RUN set so that the record input opens
     repeat (4) @(posedge pclk);
     access(1'b0, 12'h004, 'x);
+    access(1'b0, 12'h050, 'x);
     access(1'b1, 12'h000, 32'h1);
     repeat (6) @(posedge pclk);
     $display("RESET XSIM DONE");
