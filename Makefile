@@ -329,7 +329,7 @@ ci-lp-flow:
 # through global placement on release 1.1's placed layout, which holds the
 # outline, rows, keep-out, pins, macros and grid that release 1.5 kept.
 ci-mbist-bench:
-	$(MAKE) -j1 mbist-src mbist-src-fails mbist-tests-fails reset-xsim-mbist-fails
+	$(MAKE) -j1 mbist-src mbist-src-fails mbist-tests-fails mbist-cases-fails reset-xsim-mbist-fails
 	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(MBIST_SRC)/rtl COUNT_BENCH_DIR=$(MBIST_DIR)/count_bench
 	$(MAKE) -j1 mbist-bench mbist-bench-fails mbist-assert-fails mbist-mutants mbist-mutants-fails
 	signoff run signoff/$(TOP)_mbist.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_mbist
@@ -2057,7 +2057,7 @@ MBIST_BASE        := $(MBIST_DIR)/base
 .PHONY: mbist-src mbist-src-check mbist-src-fails
 
 $(MBIST_DIR)/stamps/src.sum: FORCE
-	$(call stamp,$(MBIST_PATCH) $(wildcard $(MBIST_TESTS_PATCH)) tb/models/fakeram_256x64.sv,)
+	$(call stamp,$(MBIST_PATCH) $(MBIST_TESTS_PATCH) tb/models/fakeram_256x64.sv,)
 
 $(MBIST_SRC)/applied: $(MBIST_DIR)/stamps/src.sum $(LP_SRC)/applied
 	rm -rf $(MBIST_SRC) $(MBIST_BASE)
@@ -2066,9 +2066,9 @@ $(MBIST_SRC)/applied: $(MBIST_DIR)/stamps/src.sum $(LP_SRC)/applied
 	cp tb/models/fakeram_256x64.sv $(MBIST_BASE)/tb/models/
 	cp -r $(MBIST_BASE) $(MBIST_SRC)
 	patch -p1 -s -d $(MBIST_SRC) < $(MBIST_PATCH)
-	$(if $(wildcard $(MBIST_TESTS_PATCH)),$(call adds_only_check,$(MBIST_TESTS_PATCH)))
-	$(if $(wildcard $(MBIST_TESTS_PATCH)),patch -p1 -s -d $(MBIST_SRC) < $(MBIST_TESTS_PATCH))
-	cat $(MBIST_PATCH) $(wildcard $(MBIST_TESTS_PATCH)) > $(MBIST_DIR)/patches.diff
+	$(call adds_only_check,$(MBIST_TESTS_PATCH))
+	patch -p1 -s -d $(MBIST_SRC) < $(MBIST_TESTS_PATCH)
+	cat $(MBIST_PATCH) $(MBIST_TESTS_PATCH) > $(MBIST_DIR)/patches.diff
 	$(call patch_only_check,$(MBIST_SRC),$(MBIST_BASE),$(MBIST_DIR)/patches.diff)
 	touch $@
 
