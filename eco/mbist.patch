@@ -398,7 +398,7 @@ diff -ruN a/rtl/hb_lane.sv b/rtl/hb_lane.sv
      end
    end
  
-@@ -349,8 +367,38 @@
+@@ -349,8 +367,44 @@
      t1_blend <= g5_blend;
      t1_sample <= g5_sample;
      t1_table_odd <= g5_table_odd;
@@ -408,16 +408,22 @@ diff -ruN a/rtl/hb_lane.sv b/rtl/hb_lane.sv
 +  // Memory test compare
 +  // The whole word is compared in its read cycle and kept as four group flags beside the sample
 +  // registers, so the read path's own registers see no new logic. The read data is masked ahead of
-+  // the compare, which then stays still while rendering reads the macros.
++  // the compare, which then stays still while rendering reads the macros. The masked words are kept,
++  // since the flags' own AND with the test read makes the mask redundant to synthesis.
++  (* keep *) logic [63:0] even_masked;
++  (* keep *) logic [63:0] odd_masked;
 +  logic [3:0] even_mismatch;
 +  logic [3:0] odd_mismatch;
 +  logic       t2_test_read;
 +  logic [3:0] t2_even_mismatch;
 +  logic [3:0] t2_odd_mismatch;
 +
++  assign even_masked = even_data & {64{t1_test_read}};
++  assign odd_masked = odd_data & {64{t1_test_read}};
++
 +  for (genvar g = 0; g < 4; g++) begin : g_compare
-+    assign even_mismatch[g] = |((even_data[16*g +: 16] & {16{t1_test_read}}) ^ {8{t1_test_pattern}});
-+    assign odd_mismatch[g] = |((odd_data[16*g +: 16] & {16{t1_test_read}}) ^ {8{t1_test_pattern}});
++    assign even_mismatch[g] = |(even_masked[16*g +: 16] ^ {8{t1_test_pattern}});
++    assign odd_mismatch[g] = |(odd_masked[16*g +: 16] ^ {8{t1_test_pattern}});
 +  end
 +
 +  always_ff @(posedge sample_clk) begin
@@ -437,7 +443,7 @@ diff -ruN a/rtl/hb_lane.sv b/rtl/hb_lane.sv
    // table read data straight from the macro
    assign tbl_rvalid = t1_table_read;
    assign tbl_rdata = t1_table_odd ? odd_data : even_data;
-@@ -598,7 +646,7 @@
+@@ -598,7 +652,7 @@
    assign address_enable = g4_control.valid | table_access | g5_control.valid | even_enable | odd_enable | ~rst_n;
    assign write_enable = entry_table_write | ~rst_n;
    assign sample_enable = g5_control.valid | g5_table_read | t1_control.valid | t1_table_read
@@ -449,7 +455,7 @@ diff -ruN a/rtl/hb_lane.sv b/rtl/hb_lane.sv
 diff -ruN a/rtl/hb_mbist.sv b/rtl/hb_mbist.sv
 --- a/rtl/hb_mbist.sv
 +++ b/rtl/hb_mbist.sv
-@@ -0,0 +1,252 @@
+@@ -0,0 +1,250 @@
 +// Memory BIST controller.
 +// A start runs March C- with a solid and then a checkerboard background, first on the eight table
 +// macros at once through the table-access path, then on the two edge buffers, buffer 1 taking each
@@ -510,7 +516,6 @@ diff -ruN a/rtl/hb_mbist.sv b/rtl/hb_mbist.sv
 +  logic       issue;
 +  logic       word_done;
 +  logic       element_done;
-+  logic       last_op;
 +
 +  assign read_write_element = (element != 3'd0) && (element != 3'd5);
 +  assign op_read = read_write_element ? !step : (element == 3'd5);
@@ -528,7 +533,6 @@ diff -ruN a/rtl/hb_mbist.sv b/rtl/hb_mbist.sv
 +  assign issue = busy && !draining && !(stretch && half);
 +  assign word_done = !read_write_element || step;
 +  assign element_done = word_done && (word_count == 8'd255);
-+  assign last_op = element_done && (element == 3'd5) && background && edge_phase;
 +
 +  hb_clock_gate u_test_gate (
 +    .clk         (clk),
@@ -831,18 +835,21 @@ diff -ruN a/rtl/hb_sequencer.sv b/rtl/hb_sequencer.sv
  
    hb_clock_gate u_record_gate (
      .clk         (clk),
-@@ -283,6 +332,30 @@
+@@ -283,6 +332,33 @@
      bc_record <= record_next;
    end
  
 +  // Buffer compare
 +  // Masked as in the lanes, since the broadcast word changes every cycle while rendering.
++  (* keep *) logic [63:0] record_masked;
 +  logic [3:0] buffer_mismatch;
 +  logic [3:0] s3_mismatch;
 +  logic       s3_buffer;
 +
++  assign record_masked = bc_record & {64{s2_test_read}};
++
 +  for (genvar g = 0; g < 4; g++) begin : g_buffer_compare
-+    assign buffer_mismatch[g] = |((bc_record[16*g +: 16] & {16{s2_test_read}}) ^ {8{s2_test_pattern}});
++    assign buffer_mismatch[g] = |(record_masked[16*g +: 16] ^ {8{s2_test_pattern}});
 +  end
 +
 +  always_ff @(posedge clk) begin

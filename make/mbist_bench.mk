@@ -176,7 +176,7 @@ buffer_blamed_wrongly@hb_sequencer.sv@s/s2_test_buffer <= s1_take\[1\];/s2_test_
 buffer_group_dropped@hb_sequencer.sv@s/assign test_buffer_miss = {2{|s3_mismatch}}/assign test_buffer_miss = {2{|s3_mismatch[3:1]}}/@
 odd_group_dropped@hb_lane.sv@s/assign test_miss = {|t2_odd_mismatch, |t2_even_mismatch};/assign test_miss = {|t2_odd_mismatch[2:0], |t2_even_mismatch};/@
 even_group_dropped@hb_lane.sv@s/assign test_miss = {|t2_odd_mismatch, |t2_even_mismatch};/assign test_miss = {|t2_odd_mismatch, |t2_even_mismatch[3:1]};/@
-compare_unmasked@hb_lane.sv@s/assign even_mismatch\[g\] = |((even_data\[16\*g +: 16\] \& {16{t1_test_read}})/assign even_mismatch[g] = |((even_data[16*g +: 16])/@the flags register only in test reads, so the mask keeps the compare still while rendering and changes no result
+compare_unmasked@hb_lane.sv@s/assign even_masked = even_data \& {64{t1_test_read}};/assign even_masked = even_data;/@the flags register only in test reads, so the mask keeps the compare still while rendering and changes no result
 register_reads_compared@hb_lane.sv@s/g5_test_read <= table_read_here \& entry_table_all;/g5_test_read <= table_read_here;/@register reads of the tables are refused while BUSY is 1, and misses count only then
 edge_pattern_swapped@hb_edge_in.sv@s/beat_data <= test_write ? {32{test_pattern}} : edge_tdata;/beat_data <= test_write ? {32{test_pattern[0], test_pattern[1]}} : edge_tdata;/@
 edge_write_address@hb_edge_in.sv@s/record_count <= test_write ? {1'b0, test_word} : 9'd0;/record_count <= 9'd0;/@
