@@ -1317,10 +1317,10 @@ place-spares-fails: $(PLACED_DEF) $(SPARES_BAD)/spare_cells.tsv
 # go side by side, and the project's own checks on both layouts follow. The
 # flow's own make runs its stages in order, so each side runs its make with
 # one job. The rules are those of make signoff-release-1.3, at the end; make
-# signoff is release 1.5's.
+# signoff is release 1.6's.
 .PHONY: signoff l3-handoff l3-signoff-closed l3-signoff-recovered l3-signoff-runs
 
-signoff: signoff-release-1.5
+signoff: signoff-release-1.6
 
 l3-handoff:
 	$(MAKE) -j1 handoff GRADE=l3
