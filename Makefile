@@ -2151,6 +2151,20 @@ mbist-power:
 	$(POWER_BREAKDOWN) --signoff build/signoff/$(TOP)_mbist_test --netlist $(MBIST_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
 	  --title "Release 1.6, memory test, table phase" --out $(MBIST_DIR)/power_test.txt
 
+# Power of the memory test's other phases
+# Sign-off judges the table phase; the edge buffers' phase and the whole
+# fault-free test are measured by the power check alone, over windows that
+# the bench's fixed schedule gives, and broken down as the table phase is.
+.PHONY: mbist-phase-power
+
+mbist-phase-power:
+	signoff run signoff/$(TOP)_mbist_test_buffers.toml --only power --out $(MBIST_DIR)/phase_buffers
+	signoff run signoff/$(TOP)_mbist_test_whole.toml --only power --out $(MBIST_DIR)/phase_whole
+	$(POWER_BREAKDOWN) --signoff $(MBIST_DIR)/phase_buffers --netlist $(MBIST_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
+	  --title "Release 1.6, memory test, edge buffers' phase" --out $(MBIST_DIR)/power_test_buffers.txt
+	$(POWER_BREAKDOWN) --signoff $(MBIST_DIR)/phase_whole --netlist $(MBIST_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
+	  --title "Release 1.6, memory test, whole test" --out $(MBIST_DIR)/power_test_whole.txt
+
 # Sign-off of release 1.6
 # Release 1.5's layout, rebuilt and held to its digest, then the revision's
 # flow, recovery and hand-off views, with its abstract held to release
