@@ -2170,14 +2170,15 @@ mbist-phase-power:
 # flow, recovery and hand-off views, with its abstract held to release
 # 1.5's. The four sign-off runs, of the closed and recovered layouts and of
 # the recovered one on the mask workload and on the memory test, then go
-# side by side, and the project's own checks on both layouts follow.
+# two at a time (four side by side outgrew the machine's 47 GB and were
+# killed), and the project's own checks on both layouts follow.
 .PHONY: signoff-release-1.6 mbist-signoff-closed mbist-signoff-recovered mbist-signoff-mask mbist-signoff-test
 
 signoff-release-1.6:
 	$(MAKE) -j1 mbist-reference mbist-reference-fails
 	$(MAKE) -j1 mbist-src
 	$(MAKE) -j1 handoff check-abstract check-abstract-fails GRADE=mbist
-	$(MAKE) -j4 --output-sync=target mbist-signoff-closed mbist-signoff-recovered mbist-signoff-mask mbist-signoff-test
+	$(MAKE) -j2 --output-sync=target mbist-signoff-closed mbist-signoff-recovered mbist-signoff-mask mbist-signoff-test
 	$(MAKE) -j1 level-checks GRADE=mbist
 	$(MAKE) -j1 mbist-power
 
