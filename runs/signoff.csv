@@ -250,6 +250,133 @@ halfbeak_lp_recovered,setup_slack_ns,0.010312
 halfbeak_lp_recovered,synth_cells,25969
 halfbeak_lp_recovered,timed_endpoints,28201
 halfbeak_lp_recovered,wire_length_um,200983
+halfbeak_mbist,bench_cycles,37283
+halfbeak_mbist,bench_idle_end_ns,107158
+halfbeak_mbist,bench_idle_start_ns,105380
+halfbeak_mbist,bench_mask_end_ns,105171
+halfbeak_mbist,bench_mask_frac_zero_records,1976
+halfbeak_mbist,bench_mask_records,2322
+halfbeak_mbist,bench_mask_start_ns,72112
+halfbeak_mbist,bench_mask_tiles,72
+halfbeak_mbist,bench_mbist_cycles,11316
+halfbeak_mbist,bench_mbist_end_ns,10281
+halfbeak_mbist,bench_mbist_peak_end_ns,4723
+halfbeak_mbist,bench_mbist_peak_start_ns,214
+halfbeak_mbist,bench_mbist_start_ns,168
+halfbeak_mbist,bench_records,2312
+halfbeak_mbist,bench_tile_overhead_cycles,24
+halfbeak_mbist,bench_tiles,72
+halfbeak_mbist,bench_workload_end_ns,105255
+halfbeak_mbist,bench_workload_start_ns,72112
+halfbeak_mbist,cell_area_um2,5314.61
+halfbeak_mbist,core_area_um2,22027.2
+halfbeak_mbist,die_area_um2,22353.6
+halfbeak_mbist,excepted_endpoints,1018
+halfbeak_mbist,exceptions,19
+halfbeak_mbist,hold_slack_ns,0.011275
+halfbeak_mbist,max_delays_ns,15.889
+halfbeak_mbist,period_ns,0.889
+halfbeak_mbist,power_mw,67.5784
+halfbeak_mbist,setup_slack_ns,0.10439
+halfbeak_mbist,synth_cells,28174
+halfbeak_mbist,timed_endpoints,29123
+halfbeak_mbist,wire_length_um,208266
+halfbeak_mbist_mask,bench_cycles,37283
+halfbeak_mbist_mask,bench_idle_end_ns,107158
+halfbeak_mbist_mask,bench_idle_start_ns,105380
+halfbeak_mbist_mask,bench_mask_end_ns,105171
+halfbeak_mbist_mask,bench_mask_frac_zero_records,1976
+halfbeak_mbist_mask,bench_mask_records,2322
+halfbeak_mbist_mask,bench_mask_start_ns,72112
+halfbeak_mbist_mask,bench_mask_tiles,72
+halfbeak_mbist_mask,bench_mbist_cycles,11316
+halfbeak_mbist_mask,bench_mbist_end_ns,10281
+halfbeak_mbist_mask,bench_mbist_peak_end_ns,4723
+halfbeak_mbist_mask,bench_mbist_peak_start_ns,214
+halfbeak_mbist_mask,bench_mbist_start_ns,168
+halfbeak_mbist_mask,bench_records,2312
+halfbeak_mbist_mask,bench_tile_overhead_cycles,21
+halfbeak_mbist_mask,bench_tiles,72
+halfbeak_mbist_mask,bench_workload_end_ns,105255
+halfbeak_mbist_mask,bench_workload_start_ns,72112
+halfbeak_mbist_mask,cell_area_um2,5314.61
+halfbeak_mbist_mask,core_area_um2,22027.2
+halfbeak_mbist_mask,die_area_um2,22353.6
+halfbeak_mbist_mask,excepted_endpoints,1018
+halfbeak_mbist_mask,exceptions,19
+halfbeak_mbist_mask,hold_slack_ns,0.012196
+halfbeak_mbist_mask,mask_frac_zero_share,0.850991
+halfbeak_mbist_mask,max_delays_ns,15.889
+halfbeak_mbist_mask,period_ns,0.889
+halfbeak_mbist_mask,power_mw,51.264
+halfbeak_mbist_mask,setup_slack_ns,0.010548
+halfbeak_mbist_mask,synth_cells,28174
+halfbeak_mbist_mask,timed_endpoints,29123
+halfbeak_mbist_mask,wire_length_um,208266
+halfbeak_mbist_recovered,bench_cycles,37283
+halfbeak_mbist_recovered,bench_idle_end_ns,107158
+halfbeak_mbist_recovered,bench_idle_start_ns,105380
+halfbeak_mbist_recovered,bench_mask_end_ns,105171
+halfbeak_mbist_recovered,bench_mask_frac_zero_records,1976
+halfbeak_mbist_recovered,bench_mask_records,2322
+halfbeak_mbist_recovered,bench_mask_start_ns,72112
+halfbeak_mbist_recovered,bench_mask_tiles,72
+halfbeak_mbist_recovered,bench_mbist_cycles,11316
+halfbeak_mbist_recovered,bench_mbist_end_ns,10281
+halfbeak_mbist_recovered,bench_mbist_peak_end_ns,4723
+halfbeak_mbist_recovered,bench_mbist_peak_start_ns,214
+halfbeak_mbist_recovered,bench_mbist_start_ns,168
+halfbeak_mbist_recovered,bench_records,2312
+halfbeak_mbist_recovered,bench_tile_overhead_cycles,24
+halfbeak_mbist_recovered,bench_tiles,72
+halfbeak_mbist_recovered,bench_workload_end_ns,105255
+halfbeak_mbist_recovered,bench_workload_start_ns,72112
+halfbeak_mbist_recovered,cell_area_um2,5314.61
+halfbeak_mbist_recovered,core_area_um2,22027.2
+halfbeak_mbist_recovered,die_area_um2,22353.6
+halfbeak_mbist_recovered,excepted_endpoints,1018
+halfbeak_mbist_recovered,exceptions,19
+halfbeak_mbist_recovered,hold_slack_ns,0.012196
+halfbeak_mbist_recovered,max_delays_ns,15.889
+halfbeak_mbist_recovered,period_ns,0.889
+halfbeak_mbist_recovered,power_mw,67.5152
+halfbeak_mbist_recovered,setup_slack_ns,0.010548
+halfbeak_mbist_recovered,synth_cells,28174
+halfbeak_mbist_recovered,timed_endpoints,29123
+halfbeak_mbist_recovered,wire_length_um,208266
+halfbeak_mbist_test,bench_cycles,37283
+halfbeak_mbist_test,bench_idle_end_ns,107158
+halfbeak_mbist_test,bench_idle_start_ns,105380
+halfbeak_mbist_test,bench_mask_end_ns,105171
+halfbeak_mbist_test,bench_mask_frac_zero_records,1976
+halfbeak_mbist_test,bench_mask_records,2322
+halfbeak_mbist_test,bench_mask_start_ns,72112
+halfbeak_mbist_test,bench_mask_tiles,72
+halfbeak_mbist_test,bench_mbist_cycles,11316
+halfbeak_mbist_test,bench_mbist_end_ns,10281
+halfbeak_mbist_test,bench_mbist_peak_end_ns,4723
+halfbeak_mbist_test,bench_mbist_peak_start_ns,214
+halfbeak_mbist_test,bench_mbist_start_ns,168
+halfbeak_mbist_test,bench_records,2312
+halfbeak_mbist_test,bench_tile_overhead_cycles,24
+halfbeak_mbist_test,bench_tiles,72
+halfbeak_mbist_test,bench_workload_end_ns,105255
+halfbeak_mbist_test,bench_workload_start_ns,72112
+halfbeak_mbist_test,cell_area_um2,5314.61
+halfbeak_mbist_test,core_area_um2,22027.2
+halfbeak_mbist_test,die_area_um2,22353.6
+halfbeak_mbist_test,excepted_endpoints,1018
+halfbeak_mbist_test,exceptions,19
+halfbeak_mbist_test,hold_slack_ns,0.012196
+halfbeak_mbist_test,max_delays_ns,15.889
+halfbeak_mbist_test,mbist_window_macro_energy_pj,111848
+halfbeak_mbist_test,mbist_window_share,0.448214
+halfbeak_mbist_test,period_ns,0.889
+halfbeak_mbist_test,power_mw,52.8667
+halfbeak_mbist_test,setup_slack_ns,0.010548
+halfbeak_mbist_test,synth_cells,28174
+halfbeak_mbist_test,timed_endpoints,29123
+halfbeak_mbist_test,wire_length_um,208266
 halfbeak_recovered,bench_cycles,37283
 halfbeak_recovered,bench_idle_end_ns,107158
 halfbeak_recovered,bench_idle_start_ns,105380
