@@ -536,3 +536,112 @@ change was made.
        ``frac`` = 0 records first after every core reset in ``reset_core``;
        the mask run against the model; the ``step_held`` mutant of
        ``make lp-mutants``
+
+Review of the memory BIST
+=========================
+
+The plan's section on the memory BIST was reviewed against the released
+project (record input, sequencer, lane, register bus block, memory model
+and Liberty, bench description and run records), looking for faults in
+operation, at limits, resets and mode changes, and against the budgets.
+Cases were worked by hand; nothing was run. The area share, the time of a
+March test over APB, the March C- coverage of the listed faults, the table
+path at one access a cycle, a registered compare at 889 ps, the start and
+``presetn`` cases, and utilization in the fixed outline were worked again
+and held. The plan and the limits were corrected for each finding before
+the change was made. Rows 33 to 36 belonged to a plan for a smaller outline
+that was withdrawn before any work, and they ask for nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 22 7 34 34
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37
+     - The edge buffers cannot be read from their write side, since the
+       record input's write enable is the buffer's chip enable, and a test
+       read of word 0 there writes the word. Read through the sequencer,
+       two buffers in one cycle give the OR of both words in the broadcast
+       register, so an r1 read of buffer 0 with a bit stuck at 0 reads 1
+       through buffer 1. Loading the broadcast register by ``s1_valid``
+       raises ``bc_valid``, so four lanes take the test word as a record
+       and ``table_only_when_idle`` fails.
+     - high
+     - Writes pass a select in front of the record input's registers and
+       word count, and reads a select in front of the sequencer's buffer
+       enables and address, one buffer a cycle. The broadcast register's
+       gate takes a test-read term with ``bc_valid`` low. The tables are
+       tested first, then the two buffers, one reading while the other
+       writes.
+     - The ``mbist`` run (``+test=mbist``): faults in each edge buffer set
+       that buffer's bit alone, with the released assertions live; sign-off's
+       ``bench`` of ``halfbeak_mbist`` (run r31)
+   * - 38
+     - The test-power limits passed a padded or partial test. A test that
+       skips the edge buffers, or a controller that clocks no macro for
+       5,120 cycles, draws about 23 to 25 mW and passes 68.0 mW. A window
+       that takes in the table reload (about 72 us near idle) averages a
+       9 us March down, whatever its power, and the whole test's average
+       hides its heaviest phase, which loads the grid steadily for
+       microseconds.
+     - high
+     - Power and drop are judged over the heaviest phase, from
+       ``mbist_peak_start_ns`` to ``mbist_peak_end_ns``. Goals hold the
+       window within the test and ask at least the eight tables' March of
+       macro energy in it (110,000 pJ), and the whole test takes at least
+       5,120 cycles.
+     - ``power``, ``ir`` and ``goals`` of ``halfbeak_mbist_test``
+       (``make mbist-signoff-test``, run r31: 52.87 mW, 111,848 pJ,
+       11,316 cycles)
+   * - 39
+     - The verification plan broke the bench's rules. The four-lane bench
+       already has twelve runs, the most sign-off allows, so
+       ``+test=mbist`` makes thirteen. Forcing a fault into the macro's
+       memory array reaches inside the design, the locked memory model has
+       no fault hook, and fifty fault cases cannot each get a run.
+     - medium
+     - Two released runs are joined by added lines. Faults are planted by
+       a copy of the memory model, patched by added lines, which reads a
+       fault list from a plusarg, matches its own instance path and arms
+       each fault at a stated time. One run holds the fault-free test (the
+       power window) and then the faulted tests, each checking exactly the
+       faulted macros' fail bits.
+     - Sign-off's ``design`` (bench runs, nothing reached inside) and
+       ``bench`` of ``halfbeak_mbist`` (``make mbist-signoff-closed``); the
+       fault table of the ``mbist`` run (run r31)
+   * - 40
+     - "Scan shift stops the BIST" cannot hold on the netlist. In shift
+       every macro gate opens through its test enable, the macros' pin
+       registers shift chain data and write the macros, and the
+       controller's flops shift too, so after ``scan_en`` falls the status
+       can read done with no fail for a test that never ran. The RTL has no
+       chains, so a bench case that expects "stopped" passes on the RTL and
+       fails on the final netlist in gate simulation.
+     - medium
+     - Shift leaves the controller, its result and the ten macros
+       undefined until a core reset, and the controller takes no
+       functional input from ``scan_en`` (interface specification,
+       Resets). The bench case is shift, then core reset, then a full test
+       that passes, with nothing checked before the reset.
+     - The case in the ``mbist`` run on the RTL and on the synthesized and
+       final netlists (sign-off's ``bench`` and ``gatesim`` of
+       ``halfbeak_mbist``, run r31)
+   * - 41
+     - The test-power estimate was low. Run r27 gives each table macro
+       about 3.2 mW at full duty, and checkerboard writes add about
+       0.47 mW a macro, so ten macros at once draw about 37 mW with 20 mW
+       charged on top. That leaves about 11 mW for standard cells that draw
+       18.3 mW on the sustained workload, and a test read that loads zeros
+       into the broadcast register toggles the broadcast and the lanes every
+       cycle.
+     - low
+     - The plan estimates power by phase, the tables' phase at 46 to 50 mW
+       in the macros with the edge buffers idle. The broadcast register
+       keeps its word during a test read.
+     - The power-by-phase figures of the ``mbist`` run
+       (``make mbist-power``, run r31) beside the plan's estimate (plan,
+       "Memory BIST (release 1.6)", Power by phase)

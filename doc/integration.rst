@@ -743,6 +743,124 @@ take a later change in metal only, as release 1.4 did on the three-lane
 engine.
 
 
+Release 1.6: the memory BIST
+============================
+
+``halfbeak_mbist`` replaces release 1.5's ``halfbeak_lp`` in the chip's
+floorplan. While its memory test is idle, its function, ports, port timing
+and test mode are release 1.5's, and its register map gains ``MBIST_CTRL``
+at 0x04C and ``MBIST_STATUS`` at 0x050 (interface specification). The
+abstract has release 1.5's outline, pins and keep-out (``make
+check-abstract GRADE=mbist``), and the M8/M9 grid and pin straps are
+release 1.5's, shape for shape (``[frozen]`` of
+``halfbeak_mbist_recovered``). The layout is new, so the chip takes the
+views in ``views/mbist/`` and a new chain list.
+
+Running the test
+----------------
+
+Firmware runs the test with the engine stopped, on every engine at once if
+it likes, since the engines share nothing:
+
+1. Clear ``RUN`` and poll ``STATUS`` until ``IDLE`` reads 1.
+2. Write 1 to ``MBIST_CTRL``. An error response means that the engine was
+   not idle and no test started.
+3. Wait at least 10.1 us, or poll ``MBIST_STATUS`` until ``BUSY`` reads 0.
+4. Read ``MBIST_STATUS``: ``DONE`` 1 and ``FAIL`` 0 is a pass, otherwise
+   ``MACRO_FAIL`` names each failing macro and ``FAIL_MACRO`` and
+   ``FAIL_WORD`` the first failing read.
+5. Load both tables again, 1,024 writes after one ``TABLE_ADDR`` write
+   (about 72 us), and ``GAIN`` and ``OFFSET`` only if they are to change.
+6. Set ``RUN``.
+
+A test holds ``BUSY`` for 11,267 ``clk`` cycles, 10.02 us at 889 ps: 5,120
+cycles for the eight table macros at once, 6,140 for the two edge buffers
+and 7 for the last compares. A core reset stops it and clears the result;
+``presetn`` alone does not. After scan shift the result means nothing
+until a core reset, and the tables must be loaded again.
+
+Power during the test
+---------------------
+
+The test is held to the sustained workload's budget over its heaviest
+phase, the tables', which loads the grid steadily for 4.55 us (TT, 889 ps,
+2 mW charged to each SRAM):
+
+=====================================  ============  ============  ============
+Figure                                 Tables'       Buffers'      Whole test
+                                       phase         phase
+=====================================  ============  ============  ============
+Power, charged                         52.87 mW      29.02 mW      39.86 mW
+Of it in the macros                    46.11 mW      26.45 mW      35.38 mW
+Standard cells                         6.76 mW      2.57 mW      4.48 mW
+Static drop ``VDD`` / ``VSS``          0.97% / 1.03%         not run       not run
+=====================================  ============  ============  ============
+
+Thirty-two engines testing at once draw about 1,692 mW in the tables'
+phase, 1,052 mW in their models, against 2,161 mW on the sustained
+workload, so a chip that carries the sustained workload carries the test.
+
+The standard cells draw far less than on the sustained workload, since the
+lanes take no records: only their entry, address and sample stages and the
+compares run, and the broadcast register changes only when the test
+pattern does. The drop over the tables' phase is below the sustained
+workload's on both rails.
+
+Power on the workloads
+----------------------
+
+=====================================  ==================  ==================
+Figure (TT, 0.7 V, 889 ps)             Release 1.5 (r27)   Release 1.6 (r31)
+=====================================  ==================  ==================
+Sustained workload, charged            67.29 mW            67.52 mW mW
+Of it in the macros                    48.99 mW            49.04 mW
+Mask workload, charged                 51.09 mW            51.26 mW mW
+Of it in the macros                    38.63 mW            38.65 mW mW
+Drop ``VDD`` / ``VSS``, sustained      1.06% / 0.91%       0.99% / 1.08%
+Drop ``VDD`` / ``VSS``, mask           0.85% / 0.83%       0.78% / 0.79%
+=====================================  ==================  ==================
+
+The idle BIST costs the sustained workload 0.23 mW: the compares'
+masks and flags, which switch with the read data's clock, and the larger
+clock tree. The scaling of the macros' power with a chip's share of
+records with ``frac`` = 0 given for release 1.5 holds unchanged.
+
+Timing models
+-------------
+
+``scripts/compare_liberty.py`` compares ``views/mbist/`` with
+``views/lp/``:
+
+================================  ==================  ==================
+Arc (SS)                          Release 1.5         Release 1.6
+================================  ==================  ==================
+``clk`` insertion, max            239 to 249 ps       261 to 277 ps
+``clk`` insertion, min            159 to 166 ps       180 to 190 ps
+``pix_tready`` setup              157 to 168 ps       102 to 114 ps
+``edge_*`` setup                  -53 to 121 ps       -80 to 78 ps
+``edge_*`` hold                   91 to 119 ps        128 to 154 ps
+``pix_*`` clock to output         8 to 536 ps         9 to 580 ps
+``rst_n`` setup                   61 to 70 ps         57 to 66 ps
+================================  ==================  ==================
+
+At FF the insertion delay is 151 to 156 ps against 137 to 142 ps. The
+tree grew with the BIST's flops and the compares' flags, and the chip must
+balance to the new figures; every port still meets its budget with the
+block's own constraints (sign-off ``slack`` of
+``halfbeak_mbist_recovered``). The worst hold inside the block is
++12.2 ps at FF in ``func`` and in ``shift`` on the handed-off layout (sign-off ``slack``, run r31).
+
+Scan and spare cells
+--------------------
+
+The 16 chains are ordered by clock gate: chains 0 to 14 hold 454 or 455
+``clk`` flops, chain 15 the 83 ``pclk`` flops, in the chain list written
+with the layout (``build/mbist/flow/results/asap7/halfbeak/base/scan_chains.tsv``).
+The spare islands are release 1.5's, listed in
+``views/mbist/halfbeak_mbist_spare_cells.tsv``. The BIST's controller is
+clocked only while a test runs or starts, through a clock gate of its own.
+
+
 Estimates
 =========
 

@@ -320,10 +320,23 @@ writes.
      - RO, idle only
      -
      - returns bits 63:32 of the fetched word
+   * - 0x04C
+     - ``MBIST_CTRL``
+     - WO, idle only
+     -
+     - bit 0 ``START``: a write of 1 starts a memory test; reads return 0
+       (memory BIST revision, release 1.6)
+   * - 0x050
+     - ``MBIST_STATUS``
+     - RO
+     - 0
+     - memory test state and result, below (memory BIST revision,
+       release 1.6)
 
 ``STATUS.IDLE`` is 1 when ``RUN`` is 0 and the engine holds no tile: none is
 partly received, waiting, rendering or in the output FIFO, and ``pix_tvalid``
-is low. Writing 1 to ``STATUS.OVERLONG`` clears it and ``OVERLONG_COUNT``.
+is low. In the memory BIST revision it is also 0 while a memory test runs.
+Writing 1 to ``STATUS.OVERLONG`` clears it and ``OVERLONG_COUNT``.
 
 ``TILE_COUNT`` counts the tiles whose last beat has been accepted
 (``pix_tvalid``, ``pix_tready`` and ``pix_tlast`` high in one ``clk`` cycle),
@@ -375,15 +388,91 @@ writes.
 
 An access gets ``apb_pslverr`` with no effect and read data 0 when:
 
-- its offset is not in the table above, or it is 0x01C on the four-lane
-  engine;
+- its offset is not in the table above, it is 0x01C on a four-lane
+  engine, or it is 0x04C or 0x050 on an engine without the memory test;
 - it is to an idle-only register, or it writes ``TILE_COUNT``, while
   ``STATUS.IDLE`` is 0 (it then neither stages, nor writes, nor increments the
   address);
+- it writes ``CTRL`` while a memory test runs;
 - it reads ``TABLE_RDATA_LO`` with ``LANE`` at or above the number of lanes;
 - the core is in reset (``rst_n`` low, or its synchronizer not yet released).
 
 Writes to read-only registers and fields are ignored without an error.
+
+Memory test registers
+---------------------
+
+``MBIST_CTRL`` and ``MBIST_STATUS`` exist only in the memory BIST revision
+(``halfbeak_mbist``, release 1.6). The other engines answer an access to
+0x04C or 0x050 with ``apb_pslverr``. Offsets 0x034 to 0x048 stay unmapped in
+every engine and also answer with ``apb_pslverr``.
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``BUSY``
+     - a test is running
+   * - 1
+     - ``DONE``
+     - the last test started has run to its end
+   * - 2
+     - ``FAIL``
+     - OR of the ``MACRO_FAIL`` bits
+   * - 13:4
+     - ``MACRO_FAIL``
+     - bit 4+m is set when a read of macro m differed from the expected
+       word in any bit
+   * - 19:16
+     - ``FAIL_MACRO``
+     - number of the macro of the first failing read, 0 while ``FAIL`` is 0
+   * - 31:24
+     - ``FAIL_WORD``
+     - word (0 to 255) of the first failing read, 0 while ``FAIL`` is 0
+
+.. list-table:: Macro numbers
+   :header-rows: 1
+   :widths: 20 80
+
+   * - m
+     - Macro
+   * - 2k (0, 2, 4, 6)
+     - even table macro of lane k, ``PARITY`` 0
+       (``g_lane[k].u_lane.u_table_even``)
+   * - 2k+1 (1, 3, 5, 7)
+     - odd table macro of lane k, ``PARITY`` 1
+       (``g_lane[k].u_lane.u_table_odd``)
+   * - 8
+     - edge buffer 0 (``u_edge_buf_0``)
+   * - 9
+     - edge buffer 1 (``u_edge_buf_1``)
+
+The first failing read is the first in the order in which the reads are
+made. Reads made in the same cycle are ordered by macro number, lowest
+first, and the eight tables make each of their reads in the same cycle. For
+example, with one bit of word 0x12 stuck at 0 in the odd macros of lanes 1
+and 3, the first reads to fail are the two reads of word 0x12 in element E2
+on the solid background (Operation, below), and after the test
+``MBIST_STATUS`` reads 0x1203_0886.
+
+A write of 1 to ``START`` while ``STATUS.IDLE`` is 1 starts a test. It
+clears ``DONE``, ``MACRO_FAIL``, ``FAIL_MACRO`` and ``FAIL_WORD`` and sets
+``BUSY``. At the end of the test ``BUSY`` falls and ``DONE`` rises, and the
+result stays until the next start or core reset. The fields other than
+``BUSY`` are final only once ``DONE`` is 1. A write of 0 while idle is
+accepted and does nothing. Because ``MBIST_CTRL`` is idle-only, a start while
+``RUN`` is 1 or a tile is in the engine is refused with ``apb_pslverr``, and
+so is any access to it while a test runs.
+
+While ``BUSY`` is 1, ``STATUS.IDLE`` reads 0, so the idle-only registers and
+``TILE_COUNT`` writes are refused as while the engine renders. A ``CTRL``
+write is refused as well, and ``RUN`` stays 0. Accesses to ``STATUS``,
+``OVERLONG_COUNT``, ``CONFIG`` and ``MBIST_STATUS`` are carried out, and so
+are reads of ``CTRL`` and ``TILE_COUNT``.
 
 Operation
 =========
@@ -401,6 +490,68 @@ and sends every tile that it has accepted, and then reports idle. It takes no
 new tile until ``RUN`` is set again. Because ``GAIN``, ``OFFSET`` and the
 tables can change only while the engine is idle, every accepted tile is
 rendered with the settings in force when it was accepted.
+
+Memory test
+-----------
+
+The memory BIST revision tests its ten SRAMs at the core clock through
+their functional read paths. A test runs March C- on every word of every
+macro, first with a solid and then with a checkerboard background, and
+compares each read with the expected word in all 64 bits. The eight table
+macros are tested first, all taking the same operation in the same cycle.
+The two edge buffers follow, with buffer 1 taking each of buffer 0's
+operations one cycle later. A failure does not stop the test, which always
+runs to its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Element
+     - Words
+     - Operations on each word
+   * - E0
+     - 0 to 255
+     - write 0
+   * - E1
+     - 0 to 255
+     - read 0, write 1
+   * - E2
+     - 0 to 255
+     - read 1, write 0
+   * - E3
+     - 255 to 0
+     - read 0, write 1
+   * - E4
+     - 255 to 0
+     - read 1, write 0
+   * - E5
+     - 0 to 255
+     - read 0
+
+A value v is written and expected as a whole word. On the solid background
+every bit of the word is v. On the checkerboard background bit i of word a
+is ``v XOR i[0] XOR a[0]``, so an even word holds v in its even bits and the
+inverse in its odd bits, and an odd word the other way round. A write of 1
+on the checkerboard, for example, puts 0x5555_5555_5555_5555 into word 0
+and 0xAAAA_AAAA_AAAA_AAAA into word 1.
+
+A test holds ``BUSY`` for 11,267 ``clk`` cycles, 10.0 us at 889 ps. It
+overwrites every word of all ten macros, so the tables hold test patterns
+afterwards, whether the test passed or not, and software must load them
+again before it renders. The edge buffers need nothing, since every tile
+writes the words that it uses. ``GAIN`` and ``OFFSET`` keep their values.
+
+Software runs a test as follows:
+
+1. Clear ``RUN`` and poll ``STATUS`` until ``IDLE`` reads 1.
+2. Write 1 to ``MBIST_CTRL``. An error response means that the engine was
+   not idle and no test started.
+3. Poll ``MBIST_STATUS`` until ``BUSY`` reads 0 or ``DONE`` reads 1.
+4. Read the result from ``MBIST_STATUS``. ``DONE`` at 1 with ``FAIL`` at 0 is
+   a pass. ``DONE`` at 0 means that a core reset stopped the test.
+5. Load the tables again (about 72 us over APB for 1,025 accesses).
+6. Set ``RUN``.
 
 Where requests meet
 -------------------
@@ -464,6 +615,26 @@ Where requests meet
    * - ``pix_tready`` low for any time
      - nothing is lost; the engine stops taking tiles once both edge buffers
        are full and its FIFO room is reserved
+   * - ``MBIST_CTRL`` written with ``START`` while a memory test runs
+     - ``apb_pslverr``, no effect; the test goes on
+   * - ``MBIST_CTRL`` written with ``START`` while ``RUN`` is 1 or a tile is
+       in the engine
+     - ``apb_pslverr``, no effect; rendering goes on and no test starts
+   * - ``CTRL`` written during a memory test
+     - ``apb_pslverr``, no effect; ``RUN`` stays 0
+   * - ``GAIN``, ``OFFSET``, a table register or a ``TILE_COUNT`` write
+       during a memory test
+     - ``apb_pslverr``, no effect, read data 0
+   * - ``STATUS``, ``OVERLONG_COUNT``, ``CONFIG``, ``MBIST_STATUS``, and
+       reads of ``CTRL`` and ``TILE_COUNT``, during a memory test
+     - carried out normally; ``STATUS.IDLE`` and ``RUN`` read 0, and
+       ``MBIST_STATUS.BUSY`` reads 1
+   * - ``rst_n`` during a memory test
+     - the test stops and ``MBIST_STATUS`` reads 0 after the release; the
+       tables and edge buffers hold whatever the test left
+   * - ``presetn`` alone during a memory test
+     - the test runs to its end, and ``MBIST_STATUS`` gives its result once
+       the APB side is out of reset
 
 Resets
 ======
@@ -488,16 +659,19 @@ two cycles inside.
        the core is released. Edge buffers are emptied, a tile in flight is
        dropped, the output FIFO is flushed. ``CTRL``, ``GAIN``, ``OFFSET``,
        ``TABLE_ADDR``, the staging and holding registers, ``OVERLONG``,
-       ``OVERLONG_COUNT``, ``TILE_COUNT``, ``CLAMPED`` and ``CLAMP_COUNT``
-       return to their reset values; the tables keep
-       their contents. APB accesses that meet the core in reset end with
-       ``apb_pslverr`` and no effect; none hangs, and no write that was done
-       is reported as failed. After release ``RUN`` is 0, so the engine takes
-       no tile until software sets it.
+       ``OVERLONG_COUNT``, ``TILE_COUNT``, ``CLAMPED``, ``CLAMP_COUNT`` and
+       ``MBIST_STATUS`` return to their reset values; the tables keep
+       their contents. A memory test stops, and the tables and edge buffers
+       then hold whatever it left. APB accesses that meet the core in reset
+       end with ``apb_pslverr`` and no effect; none hangs, and no write that
+       was done is reported as failed. After release ``RUN`` is 0, so the
+       engine takes no tile until software sets it.
    * - ``presetn`` alone
      - ``apb_pready`` goes low at once. The APB slave and both halves of the
-       clock-crossing handshake return to idle. Rendering and the core's
-       registers go on. An access that ``presetn`` cuts may be done or not.
+       clock-crossing handshake return to idle. Rendering, a memory test and
+       the core's registers go on, so ``MBIST_STATUS`` gives a test's result
+       once the APB side is out of reset. An access that ``presetn`` cuts may
+       be done or not.
 
 The engine cannot tell the rest of a cut tile from a new one, so the edge
 sorter and the comparator must be reset with ``rst_n``. An access that begins
@@ -508,6 +682,16 @@ an APB access whose setup phase comes 2 ns or more after that is always
 served. An access served after a core reset uses the reset values of
 ``TABLE_ADDR`` and the staging register, so a ``TABLE_WDATA_HI`` write that
 straddles a core reset writes ``{PWDATA, 0}`` to word 0 of the even macro.
+
+Scan shift leaves the memory test's state, its result and the contents of
+all ten macros undefined until the next core reset. In shift every macro's
+clock gate is open and the macros' pin registers carry chain data, so the
+macros are written, and the test controller's flops shift with the chains.
+The controller takes no functional input from ``scan_en``, so nothing marks
+a test as stopped, and ``MBIST_STATUS`` can read ``DONE`` without ``FAIL``
+for a test that never ran. After shift, software must reset the core
+before it reads ``MBIST_STATUS`` or starts a test, and load the tables
+again before it renders.
 
 Timing
 ======

@@ -1198,3 +1198,317 @@ with ``frac`` = 0, from 48.99 mW at 0.4% to 38.63 mW at 85.1%, which is
 how a chip can scale the figure to its own masks. The drop's peak moved
 from the clock tree's root buffers to lane 0's dot-product registers on
 ``VDD`` and to a cell in the north band on ``VSS``.
+
+Memory BIST (release 1.6)
+=========================
+
+Nothing tests the arrays of the engine's ten SRAMs in production. Scan
+reaches the flops around them but not the bit cells. A March test over APB
+takes about half a millisecond a macro and background, never at the core
+clock, and the edge buffers cannot be reached at all except by rendering.
+The chip's test program needs every engine's memories tested at speed, all
+32 engines at once, on the tester and after power-up in the system, with a
+pass or fail and the failing macro. Release 1.6, ``halfbeak_mbist``, adds a
+memory BIST to release 1.5. It is a controller, ``hb_mbist``, in the core
+clock domain and on the core reset only, started and read through
+``MBIST_CTRL`` and ``MBIST_STATUS`` (the interface specification gives the
+registers, the test and the firmware sequence). While the BIST is idle,
+function, ports, port timing and outline are release 1.5's, so the revision
+drops into release 1.5's slot. The test reads through the functional read
+paths, so that the macros' access time and their read registers are tested
+at speed.
+
+Source
+------
+
+``rtl/``, ``tb/`` and the released patches stay as released, and releases
+1.1 to 1.5 stay buildable. The revision's source is a copy in
+``build/mbist/src/``, made from release 1.5's source as ``make lp-src``
+builds it, with ``eco/mbist.patch`` on top. The patch adds ``hb_mbist`` and
+its routes in the record input, the sequencer, the lanes, the CSR and the
+top. The tests come as a second patch, ``eco/mbist_tests.patch``, which only
+adds lines, to the testbench and to a copy of the memory model in
+``build/mbist/src/tb/models/``. As with the mask workload, the step
+(``make mbist-src``) stops if the patch removes or changes a line, and
+``make mbist-src-fails`` shows it on a copy with one blank line more.
+
+The copied model plants the faults. It reads a fault list from a plusarg,
+matches each entry to its own instance path and arms it at a stated time,
+so the bench never reaches inside the design (review row 39). Sign-off
+allows twelve bench runs, which the released bench already has, so two
+released runs are joined into one by added lines, and ``+test=mbist`` takes
+the freed place. The run starts with the fault-free test, which is also the
+power window, and then arms faults of each kind (a bit stuck at 0 or at 1, a
+transition fault, a coupling between two words, an address that aliases
+another) in chosen macros, every macro at least once. Each test must set
+exactly the fail bits of the faulted macros.
+
+Routes into and out of each macro
+---------------------------------
+
+**Tables.** The controller drives the sequencer's table-access registers
+(``bc_tbl_we``, ``bc_tbl_re``, ``bc_tbl_addr``) and two new ones beside them:
+``bc_tbl_all``, which opens both parities in every lane, and
+``bc_tbl_pattern``, the two bits {odd bits, even bits} of the word pattern.
+In each lane the table-access select takes a test access into both macros'
+address registers as it takes an APB access. One access a cycle therefore
+reaches all eight macros, and no new gate sits between a register and a
+macro pin. Write data enters the broadcast register as ``{32{odd, even}}``,
+as the data of an APB write does. A test read does not load the broadcast
+register, which keeps its word, so the broadcast wires and the lanes' entry
+registers switch only when the pattern changes (review row 41). Each
+macro's read data is compared in full in the macro's read cycle, against
+the pattern carried along with the access, reduced to four groups of 16
+bits and registered beside the sample registers. The OR of a macro's four
+bits goes to the controller.
+
+**Edge buffers.** A buffer's write enable is its chip enable, so the record
+input cannot read it (review row 37), and the buffers take two routes. A
+test write passes a select in front of the record input's I1 registers
+(``beat_valid``, ``beat_buffer``, ``beat_data``) and its word count
+(``record_count``), and reaches the buffer as a record beat through the
+input's own write path. A test read passes a select in front of the
+sequencer's S0 buffer enables and address, and its word is loaded into the
+broadcast register. That register's clock gate takes a test-read term while
+``bc_valid`` stays low, so no lane takes the word as a record and the
+released assertion ``table_only_when_idle`` still holds. The compare sits
+behind the broadcast register and is registered before the controller. Each
+route serves one buffer a cycle.
+
+Two buffers are never read in one cycle. The sequencer's 2:1 buffer select
+is an AND-OR of both read words by their enables, so two reads in one cycle
+give the OR of the two words. An r1 read of buffer 0 with a bit stuck at 0
+would then read 1 through buffer 1, and the fault would hide. The schedule
+never issues two reads, or two writes, in one cycle, and assertions check
+it in every bench run.
+
+Compare and timing
+------------------
+
+The table read is the path that runs at full speed. The macro's
+clock-to-output is 218 ps at SS in its Liberty view, 240 ps with the derate
+of a typical-only view, which leaves the 4:1 sample select and its wire
+about 560 ps (Sizes and margins). The compare hangs on the same macro
+outputs: a 64-bit XOR against the pattern and an OR reduction to four
+groups, about five levels, into registers of its own beside the sample
+registers. The read path's register sees no new logic, and the read path
+pays only one more pin on each macro output net, an AND that masks the word
+outside test reads. The buffer compare is the
+same logic behind the broadcast register.
+
+Everything else is ordinary single-cycle logic. The selects in front of the
+I1 and S0 registers sit ahead of registers, not between a register and a
+macro pin. The wires between the controller and the units it drives are
+registered at both ends, and the fail bits reach it through no more than
+an OR of a macro's four group bits. No multicycle path is planned, and the
+constraints take no new exception.
+
+Schedule
+--------
+
+The broadcast register carries both the tables' write data and the buffers'
+read data, so the tables and the buffers cannot run at once. The eight
+tables go first and take the same operation in the same cycle. The two
+buffers follow, buffer 1 taking each of buffer 0's operations one cycle
+later. In E1 to E4 an operation issues every cycle, so one buffer reads
+while the other writes. In E0 and E5 an operation issues every other cycle,
+so two writes or two reads never meet. Each element's first operation
+issues in the cycle after the previous element's last.
+
+==================================  ==============
+Phase                               Cycles
+==================================  ==============
+Tables, both backgrounds            5,120
+Buffers, E0, each background        511
+Buffers, E1 to E4, each background  2,048
+Buffers, E5, each background        511
+Buffers, both backgrounds           6,140
+Last compares                       7
+Whole test                          11,267
+==================================  ==============
+
+The plan's first estimate was 5,120 cycles a phase, 10,240 cycles (9.1 us)
+in all. The two buffers share one write path and one read path, so the
+write-only E0 and the read-only E5 take two cycles an operation for the
+pair, and the buffers' phase takes about 1,020 cycles more than the
+tables'.
+
+Power by phase
+--------------
+
+The chip runs the test on all 32 engines at once, on a grid and a budget
+sized to the sustained workload, and a phase lasts long enough to load the
+grid steadily. The heaviest phase is therefore held to that workload's
+68.0 mW and 1.2% drop, measured between the bench's
+``mbist_peak_start_ns`` and ``mbist_peak_end_ns``, which bracket the
+tables' phase of the fault-free test.
+
+The estimate rests on run r27 (TT, 889 ps, 2 mW charged to each SRAM). A
+table macro clocked every cycle draws about 3.2 mW in its model, leakage
+included, and checkerboard writes add about 0.47 mW a macro for the data
+pins. An idle macro draws its leakage, about 0.13 mW. The standard cells
+draw 18.3 mW on the sustained workload, about 13.9 mW of it in the lanes.
+In the test the lanes take no records, so only their entry, address and
+sample stages run, with the compares, the controller and the broadcast
+register.
+The standard cells' figures below are the least certain. Ranges run from
+the solid background to the checkerboard.
+
+==============================  ================  ================  =========
+Estimate (mW, TT)               Tables' phase     Buffers' phase    Idle
+==============================  ================  ================  =========
+Table macros, models            25.6 to 29.4      1.0               1.0
+Edge buffers, models            0.3               6.4 to 7.3        0.3
+Charged, 2 mW a macro           20.0              20.0              20.0
+Standard cells                  about 7           about 5           about 3
+In all, charged                 53 to 57          about 33          about 24
+Limit                           68.0              68.0              68.0
+Macro energy in the phase       about 120,000 pJ  about 30,000 pJ   none
+==============================  ================  ================  =========
+
+The macro energy is the macros' power, less the 20 mW charged and their
+1.3 mW of leakage, times the window's length (4.55 us for the tables'
+phase, 5.46 us for the buffers'). Its goal asks at least 110,000 pJ, the
+eight tables' March at 2.69 pJ a cycle, so a window on the buffers' phase,
+or one in which the tables are not clocked every cycle, fails (review
+row 38). At the tables' 50 mW the
+standard cells could draw about 18 mW, their whole sustained figure, before
+the phase reached the limit.
+
+The compares are the one new load in rendering. Their XORs hang on the
+macro outputs, which change with nearly every read on the sustained
+workload, where release 1.5 leaves 0.7 mW below the 68.0 mW goal. The read
+data therefore passes an AND with the test-read flag ahead of each XOR, so
+the trees stay still while rendering. The flags' registers take the same
+AND, which makes the mask redundant to synthesis: in the first layout of
+run r29 synthesis removed it, and the recovered layout drew 67.90 mW. The
+masked words are now kept nets, and the same layout draws 67.52 mW.
+
+Test time
+---------
+
+A test holds ``BUSY`` for 11,267 cycles, 10.0 us at 889 ps, of which the
+tables take 4.55 us and the buffers 5.46 us. The bench prints
+``mbist_cycles`` from the ``START`` write's end to the first status read
+that shows ``BUSY`` low, 11,316 cycles, and the goal of ``halfbeak_mbist_test`` holds it at 5,120
+cycles or more. In the system the reload of the tables afterwards takes
+about 72 us over APB, far longer than the test.
+
+Area
+----
+
+The BIST adds about 800 to 1,200 cells, about 200 to 300 um2, most of them
+in the nine compares and the controller. Release 1.5's placed cells and
+macros fill 54.7% of the fixed core (5,028.6 and 7,022.4 um2 of 22,027
+um2), so the revision should place at about 56%. Synthesis adds 2,205
+cells and 271.5 um2 to release 1.5's netlist (run r29), more cells than
+the estimate because each of the nine compares is 64 ANDs, 64 XORs and an
+OR tree: the read words are masked ahead of the compare, which keeps it
+still while rendering.
+
+Floorplan
+---------
+
+The revision is a drop-in on release 1.5's handed-off layout. Die, core,
+keep-out, rows, macro sites, pin shapes and the M8/M9 straps are read from
+that layout, and sign-off's ``[frozen]`` check holds ports, pins, pin order,
+outline and the M8, M9 and V8 shapes to it. The grid, the spare islands,
+the chains ordered by clock gate, the hold repair and the leakage recovery
+(to at most 1.298 mW with the Vt mix held) are release 1.5's. The new logic
+is placed by the units that it joins: the controller by the register bus
+block at the south edge, the compare beside each macro pair's read
+registers in the lane's channel, and the buffer selects by the record input
+and the sequencer in the west strip, with the buffer compare beside the
+broadcast register.
+
+The flow changes in one point, the hold of the chain heads. Release 1.5
+left two of them at +4.3 ps in ``shift`` at FF, although the flow had
+repaired them to its 12 ps margin on the global routes. Its reference
+register is the one sign-off takes to within 0.2 ps, and on the extracted
+layout the flow's timer reads the same +4.4 ps as sign-off (run r29), so
+the gap is the global routes' estimate of those paths, about 7.6 ps
+against about 1 ps on the register hops. The flow now moves the
+``scan_in`` ports' minimum input delay 10 ps earlier during repair
+(``SCAN_IN_HOLD_MARGIN`` in ``flow/config_mbist.mk``), so that the chain
+heads are repaired to 22 ps on the global routes.
+
+Estimate and goals
+------------------
+
+The tables' phase is held by ``halfbeak_mbist_test``, the sustained workload
+by ``halfbeak_mbist`` and ``halfbeak_mbist_recovered``, and the mask
+workload by ``halfbeak_mbist_mask``.
+
+=========================================  ===================  =======================
+Limit or goal                              Bound                Estimate
+=========================================  ===================  =======================
+Power over the tables' phase, charged      at most 68.0 mW      53 to 57 mW
+Drop over the tables' phase, each rail     within 1.2%          below 1.06% / 0.91%
+Macro energy in the window                 at least 110,000 pJ  about 120,000 pJ
+Window's share of the whole test           at most 1.0          0.45
+Whole test (cycles)                        at least 5,120       11,267
+Power, sustained workload, charged         at most 68.0 mW      67.5 to 67.8 mW
+Power, mask workload, charged              at most 60.0 mW      about 51.4 mW
+Macros, mask workload, charged             at most 40.0 mW      38.6 mW
+Drop, sustained workload, each rail        within 1.2%          about 1.06% / 0.91%
+Leakage at TT, macros included             at most 1.298 mW     about 1.296 mW
+Tile overhead                              at most 29 cycles    24 cycles
+Die area (um2)                             22,353 to 22,354     22,354, frozen
+=========================================  ===================  =======================
+
+The drop over the tables' phase should stay below the sustained workload's,
+since the tables draw about what they draw there and the lanes are quiet.
+
+Figures
+-------
+
+Run r30 signed off the closed and recovered layouts on the sustained
+workload and the recovered one on the mask workload and on the memory
+test; the buffers' phase and the whole test are the power check's alone
+(``make mbist-phase-power``), and the worst hold in ``func``, the hold
+buffers, the Vt mix and the clock insertion delay come from the project's
+own checks. Release 1.5's figures are run r27's.
+
+======================================  ========================  ==========================
+Figure (TT unless named)                Release 1.5               Release 1.6
+======================================  ========================  ==========================
+Power, tables' phase (charged)                                    52.87 mW
+Power, buffers' phase (charged)                                   29.02 mW
+Power, whole test (charged)                                       39.86 mW
+Macro energy in the window                                        111,848 pJ
+Power, sustained workload (charged)     67.29 mW                  67.52 mW
+Power, mask workload (charged)          51.09 mW                  51.26 mW
+Macros of it (charged)                  38.63 mW                  38.65 mW
+Test time                                                         11,267 cycles, 10.0 us
+Cell area                               5,028.6 um2               5,314.6 um2
+Placed cells besides taps and fill      29,182                    31,354
+Utilization, placed                     54.7%                     56.6%
+Setup at SS, closed / handed off        +95.6 / +10.3 ps          +104.4 / +10.5 ps
+Hold, closed / handed off               +4.3 / +4.4 ps            +11.3 / +12.2 ps
+Hold buffers (scan, functional, both)   523 (163, 360, 0)         414 (173, 238, 3)
+Leakage, macros included                1.2953 mW                 1.2954 mW
+Vt mix, SLVT / RVT                      0.3% / 97.2%              0.2% / 97.6%
+Drop ``VDD`` / ``VSS``, sustained       1.06% / 0.91%             0.99% / 1.08%
+Drop ``VDD`` / ``VSS``, mask            0.85% / 0.83%             0.78% / 0.79%
+Drop ``VDD`` / ``VSS``, tables' phase                             0.97% / 1.03%
+Clock insertion delay at SS, mean       245.1 ps, macros 194.1    255.5 ps, macros 199.2
+======================================  ========================  ==========================
+
+Power by phase (run r31 and ``make mbist-phase-power``, TT, charged), by
+group:
+
+======================  ============  ============  ============
+Group (mW)              Tables'       Buffers'      Whole test
+                        phase         phase
+======================  ============  ============  ============
+Macros, charged         46.11         26.45         35.38
+Sequential cells        3.02       1.17          2.02
+Combinational cells     1.99      0.48          1.16
+Clock tree              1.76       0.92          1.31
+In all                  52.87         29.02         39.86
+======================  ============  ============  ============
+
+In the tables' phase each table macro is clocked in every cycle and draws
+3.20 to 3.29 mW in its model, the edge buffers 0.13 mW of leakage. In the
+buffers' phase each edge buffer is clocked in 83.6% of the cycles and
+draws 2.71 mW, the tables 0.13 mW.

@@ -9,7 +9,8 @@ r10 and for the second figure of runs r12 to r15; runs r16 to r18 are the
 three-lane derivative at 889 ps, and give the closed and the recovered
 layout's figures where there are two, runs r20 to r23 its clamp count, and
 runs r24 to r28 the four-lane engine's release 1.2 layout and its
-lower-power revision at 889 ps) with 27 ps setup uncertainty and 5%
+lower-power revision, and runs r29 and r30 the memory BIST revision, at
+889 ps) with 27 ps setup uncertainty and 5%
 derates. Overflow is the global
 router's count of edges short of tracks, and DRC the router's and the
 kit's deck's markers. Area is the netlist's cell and macro area in um2. A
@@ -261,6 +262,45 @@ typical-only view and are estimates.
      - 0
      - 0
      - as r26
+   * - r29
+     - memory BIST revision, first layouts, partial sign-off of the
+       closed and recovered layouts, mask and test workloads; the
+       compare's mask kept
+     - +79.3, +10.3; +10.5 with the mask kept
+     - 0
+     - +11.5; +12.2 with the mask kept
+     - 0
+     - -
+     - 11,317 (4,295 cells, 7,022 macros) synthesized first, 11,364
+       (4,342 cells) with the mask kept
+   * - r30
+     - memory BIST revision from a clean checkout (505d59c), ``--release
+       --record`` refused, then ``--record``: closed SIGNOFF PASS;
+       recovered, mask and test killed out of memory
+     - +104.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 12,337 (5,315 cells, 7,022 macros)
+   * - r31
+     - memory BIST revision, ``make signoff SIGNOFF_ARGS=--record`` with
+       ``build/`` empty (84f8cd5): SIGNOFF PASS on all four configurations
+     - +104.4, +10.5
+     - 0
+     - +11.3, +12.2
+     - 0
+     - 0
+     - 12,337 (5,315 cells, 7,022 macros)
+   * - r32
+     - release run of release 1.6 (clean clone of 8a9d8ef, empty HOME):
+       SIGNOFF PASS under the release bars on all four
+     - as r31
+     - 0
+     - as r31
+     - 0
+     - 0
+     - as r31
 
 Records:
 
@@ -329,3 +369,9 @@ Records:
   layouts and of the recovered one on the mask workload, power before and
   after, drop, hold buffers, the project's own checks and the mutants
 - ``r28_release.rst``: the release run of release 1.5
+- ``r29_mbist_layouts.rst``: the memory BIST revision's first layouts, the
+  chain heads' hold, the compare's mask and the windows of the test's
+  other phases
+- ``r30_mbist_signoff.rst``: runs r30 to r32, sign-off of the memory BIST
+  revision, its record and its release run, power by phase and the
+  project's own checks
