@@ -10,9 +10,10 @@ NUM_CORES ?= 4
 
 # Speed grade and derivative
 # The 1.125 GHz grade builds in build/, and GRADE=fast, the 1.25 GHz grade,
-# in build/fast/, from the same RTL. GRADE=l3 is the three-lane derivative
-# of release 1.3, at the 1.125 GHz grade's clock, in build/l3/: it builds
-# from a copy of release 1.2's source with LANES = 3, in its own outline.
+# in build/fast/, from the same RTL. GRADE=l3 is the three-lane engine, at
+# the 1.125 GHz grade's clock, in build/l3/: it builds from a copy of
+# release 1.2's source with LANES = 3, release 1.4's clamp count and release
+# 1.7's mend of the reset synchronizers, in its own outline.
 # GRADE=lp is the lower-power revision of release 1.5, in build/lp/: release
 # 1.2's four-lane source with the read skip, as a drop-in for release 1.2's
 # layout, with spare cells. GRADE=mbist is the memory BIST revision of
@@ -32,10 +33,12 @@ RELEASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(o
 L3_SRC    := build/l3/src
 LP_SRC    := build/lp/src
 MBIST_SRC := build/mbist/src
+L3_ENGINE_SRC := build/l3/engine
+RESET_PATCH := eco/reset_sync.patch
 REVISION_SRC := build/$(REVISION)/src
 ifneq ($(DERIVATIVE),)
 LANES     := 3
-RTL_FILES := $(patsubst rtl/%,$(L3_SRC)/rtl/%,$(RELEASE_RTL_FILES))
+RTL_FILES := $(patsubst rtl/%,$(L3_ENGINE_SRC)/rtl/%,$(RELEASE_RTL_FILES))
 DESIGN_FILE := design_l3.json
 SPARE_CELLS := build/l3/flow/results/asap7/$(TOP)/base/spare_cells.tsv
 endif
@@ -93,7 +96,7 @@ define stamp
 endef
 
 # Synthesis
-$(STAMPS)/synth.sum: FORCE $(if $(DERIVATIVE),$(L3_SRC)/applied) $(if $(REVISION),$(REVISION_SRC)/applied)
+$(STAMPS)/synth.sum: FORCE $(if $(DERIVATIVE),$(L3_ENGINE_SRC)/applied) $(if $(REVISION),$(REVISION_SRC)/applied)
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk,LANES=$(LANES) SDC=$(SDC))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
@@ -267,14 +270,21 @@ bench-lanes3:
 # flows, from copies of the source made first; the patch of each grade is
 # then applied to its placed netlist and proved equal to the new RTL's
 # synthesis. The flow's own make runs its stages in order, so each side
-# runs its make with one job.
-ci:
-	$(MAKE) -j1 eco-src l3-src l3-eco-src mask-src lp-src mbist-src
-	$(MAKE) -j6 --output-sync=target ci-release ci-eco-bench ci-l3-bench ci-l3-flow ci-lp-bench ci-mbist-bench
-	$(MAKE) -j5 --output-sync=target ci-eco ci-eco-fast ci-l3-eco-bench ci-lp-flow ci-mbist-flow
-	$(MAKE) -j1 ci-l3-eco
+# runs its make with one job. Each job and each group prints its time.
+CI_CLOCK = $$(date +%s)
 
-.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow ci-l3-eco-bench ci-l3-eco ci-lp-bench ci-lp-flow \
+ci:
+	@start=$(CI_CLOCK); $(MAKE) -j1 eco-src l3-src l3-engine-src mask-src lp-src mbist-src; \
+	  echo "CI sources took $$(( $(CI_CLOCK) - start )) s"
+	@start=$(CI_CLOCK); $(MAKE) -j6 --output-sync=target $(addprefix timed-,ci-release ci-eco-bench ci-l3-bench ci-l3-flow \
+	  ci-lp-bench ci-mbist-bench); echo "CI first group took $$(( $(CI_CLOCK) - start )) s"
+	@start=$(CI_CLOCK); $(MAKE) -j4 --output-sync=target $(addprefix timed-,ci-eco ci-eco-fast ci-lp-flow ci-mbist-flow); \
+	  echo "CI second group took $$(( $(CI_CLOCK) - start )) s"
+
+timed-%:
+	@start=$(CI_CLOCK); $(MAKE) --no-print-directory $*; echo "CI job $* took $$(( $(CI_CLOCK) - start )) s"
+
+.PHONY: ci-release ci-eco-bench ci-eco ci-eco-fast ci-l3-bench ci-l3-flow ci-lp-bench ci-lp-flow \
   ci-mbist-bench ci-mbist-flow
 
 ci-release:
@@ -285,26 +295,16 @@ ci-eco-bench:
 	$(MAKE) -j1 eco-src eco-bench-lanes3
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_eco1
 
-# The three-lane derivative: its source, bench, coverage and mutants, the
-# unit bench of the tile counter, and its flow through global placement
+# The three-lane engine: its source copies and their checks, the reset pulse
+# run's failing case, bench, coverage and mutants, the unit bench of the
+# tile counter, and its flow through global placement
 ci-l3-bench:
-	$(MAKE) -j1 l3-src l3-src-fails count-bench count-bench-fails
-	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(L3_SRC)/rtl COUNT_BENCH_DIR=build/l3/count_bench
+	$(MAKE) -j1 l3-src l3-src-fails l3-engine-src-fails l3-reset-pulse-fails count-bench count-bench-fails
+	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(L3_ENGINE_SRC)/rtl COUNT_BENCH_DIR=build/l3/count_bench
 	signoff run signoff/$(TOP)_l3.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_l3
 
 ci-l3-flow:
 	$(MAKE) -j1 ci-flow GRADE=l3
-
-# The clamp count of release 1.4: the patched copy's source check, bench,
-# coverage and mutants, the unit bench of the tile counter on it, and the
-# patch derived on the placed derivative's spares with its equivalence proof
-ci-l3-eco-bench:
-	$(MAKE) -j1 l3-eco-src l3-eco-src-fails
-	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(L3_ECO_SRC)/rtl COUNT_BENCH_DIR=$(L3_ECO)/count_bench
-	signoff run signoff/$(TOP)_l3_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_l3_eco1
-
-ci-l3-eco:
-	$(MAKE) -j1 l3-eco-ci
 
 # The lower-power revision of release 1.5: the mask workload's data, patch
 # and run on release 1.2's source, the revision's source check, bench,
@@ -329,7 +329,7 @@ ci-lp-flow:
 # through global placement on release 1.1's placed layout, which holds the
 # outline, rows, keep-out, pins, macros and grid that release 1.5 kept.
 ci-mbist-bench:
-	$(MAKE) -j1 mbist-src mbist-src-fails mbist-tests-fails mbist-cases-fails reset-xsim-mbist-fails
+	$(MAKE) -j1 mbist-src mbist-src-fails mbist-tests-fails mbist-cases-fails reset-xsim-mbist-fails mbist-reset-pulse-fails
 	$(MAKE) -j1 count-bench COUNT_BENCH_RTL=$(MBIST_SRC)/rtl COUNT_BENCH_DIR=$(MBIST_DIR)/count_bench
 	$(MAKE) -j1 mbist-bench mbist-bench-fails mbist-assert-fails mbist-mutants mbist-mutants-fails
 	signoff run signoff/$(TOP)_mbist.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench_mbist
@@ -473,7 +473,7 @@ recover: $(RECOVERED_GDS)
 # one with its hand-off views, each followed by the project's own checks on
 # its routed netlist. A grade's placed layout is held to the released
 # floorplan again, and its abstract to the released one. make signoff is
-# release 1.2's, below.
+# release 1.7's, further down.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-level signoff-release-1.1
@@ -525,8 +525,8 @@ ifneq ($(SPARES),)
 	  || { echo "the committed spare-cell table differs from the recovered layout's: make views $(if $(GRADE),GRADE=$(GRADE))"; exit 1; }
 endif
 ifneq ($(DERIVATIVE),)
-	$(MAKE) l3-src-fails count-bench count-bench-fails
-	$(MAKE) count-bench COUNT_BENCH_RTL=$(L3_SRC)/rtl COUNT_BENCH_DIR=build/l3/count_bench
+	$(MAKE) l3-src-fails l3-engine-src-fails count-bench count-bench-fails
+	$(MAKE) count-bench COUNT_BENCH_RTL=$(L3_ENGINE_SRC)/rtl COUNT_BENCH_DIR=build/l3/count_bench
 endif
 ifeq ($(GRADE),lp)
 	$(MAKE) lp-src-fails mask-patch-fails
@@ -660,9 +660,11 @@ ifneq ($(SPARES),)
 	cp $(BUILD)/checks/recovered/spare_cells_6_final.tsv $(VIEWS_DIR)/$(LEVEL)_spare_cells.tsv
 endif
 
-# A speed grade's abstract must have the released outline and pins, and the
-# lower-power revision's those of release 1.2's.
-RELEASED_LEF := $(if $(filter mbist,$(GRADE)),views/lp/$(TOP)_lp.lef,views/$(if $(REVISION),eco1/)$(TOP).lef)
+# A speed grade's abstract must have the released outline and pins, the
+# lower-power revision's those of release 1.2's, the memory BIST revision's
+# those of release 1.5's, and the three-lane engine's those of release 1.4's.
+RELEASED_LEF := $(if $(filter mbist,$(GRADE)),views/lp/$(TOP)_lp.lef,$(if $(DERIVATIVE),views/l3/eco1/$(TOP)_l3.lef,\
+  views/$(if $(REVISION),eco1/)$(TOP).lef))
 ABSTRACT_BAD := $(HANDOFF_DIR)/abstract_fails
 
 .PHONY: check-abstract check-abstract-fails
@@ -1310,364 +1312,98 @@ place-spares-fails: $(PLACED_DEF) $(SPARES_BAD)/spare_cells.tsv
 	grep -q "^Warning: 1 unclocked register/latch pins besides the spare cells'" $(SPARES_BAD)/place_checks.log
 	grep -q "^FAIL: scan flop $$(cat $(SPARES_BAD)/flop) is not stitched" $(SPARES_BAD)/place_checks.log
 
-# Sign-off of release 1.3
-# Release 1.2's two ECO'd layouts as above, and the derivative's closed and
-# recovered layouts. The derivative's flow, leakage recovery and hand-off
-# views are built beside release 1.2's sign-off; its two sign-off runs then
-# go side by side, and the project's own checks on both layouts follow. The
-# flow's own make runs its stages in order, so each side runs its make with
-# one job. The rules are those of make signoff-release-1.3, at the end; make
-# signoff is release 1.6's.
-.PHONY: signoff l3-handoff l3-signoff-closed l3-signoff-recovered l3-signoff-runs
+# Three-lane engine (release 1.7)
+# Its source is the derivative's with release 1.4's clamp count and release
+# 1.7's mend of the reset synchronizers, each a patch on a copy of the one
+# before: build/l3/clamp must differ from the derivative's copy in
+# eco/clamp_count.patch alone, and build/l3/engine from build/l3/clamp in
+# eco/reset_sync.patch and its test, eco/reset_pulse_tests_l3.patch, alone.
+# GRADE=l3 lays this source out anew in the derivative's outline.
+L3_CLAMP_PATCH := eco/clamp_count.patch
+L3_CLAMP_SRC   := build/l3/clamp
+L3_MEND_TESTS  := eco/reset_pulse_tests_l3.patch
+L3_MEND_DIFF   := build/l3/mend.diff
 
-signoff: signoff-release-1.6
+.PHONY: l3-engine-src l3-engine-src-check l3-engine-src-fails
 
-l3-handoff:
-	$(MAKE) -j1 handoff GRADE=l3
+$(L3_STAMPS)/engine.sum: FORCE
+	$(call stamp,$(L3_CLAMP_PATCH) $(RESET_PATCH) $(L3_MEND_TESTS),)
+
+$(L3_ENGINE_SRC)/applied: $(L3_STAMPS)/engine.sum $(L3_SRC)/applied
+	rm -rf $(L3_CLAMP_SRC) $(L3_ENGINE_SRC)
+	mkdir -p $(L3_CLAMP_SRC)
+	cp -r $(L3_SRC)/rtl $(L3_SRC)/tb $(L3_CLAMP_SRC)/
+	patch -p1 -s -d $(L3_CLAMP_SRC) < $(L3_CLAMP_PATCH)
+	$(call patch_only_check,$(L3_CLAMP_SRC),$(L3_SRC),$(L3_CLAMP_PATCH))
+	cp -r $(L3_CLAMP_SRC) $(L3_ENGINE_SRC)
+	patch -p1 -s -d $(L3_ENGINE_SRC) < $(RESET_PATCH)
+	$(call adds_only_check,$(L3_MEND_TESTS))
+	patch -p1 -s -d $(L3_ENGINE_SRC) < $(L3_MEND_TESTS)
+	cat $(RESET_PATCH) $(L3_MEND_TESTS) > $(L3_MEND_DIFF)
+	$(call patch_only_check,$(L3_ENGINE_SRC),$(L3_CLAMP_SRC),$(L3_MEND_DIFF))
+	touch $@
+
+l3-engine-src: $(L3_ENGINE_SRC)/applied
+
+# Each copy must fail its check on one more change than its patches, here a
+# blank line.
+L3_ENGINE_BAD := build/l3/engine_fails
+
+l3-engine-src-check:
+	$(call patch_only_check,$(L3_CHECK_COPY),$(L3_CHECK_BASE),$(L3_CHECK_PATCH))
+
+l3-engine-src-fails: $(L3_ENGINE_SRC)/applied
+	rm -rf $(L3_ENGINE_BAD)
+	mkdir -p $(L3_ENGINE_BAD)
+	cp -r $(L3_CLAMP_SRC) $(L3_ENGINE_BAD)/clamp
+	sed -i '1a\\' $(L3_ENGINE_BAD)/clamp/rtl/hb_out_stage.sv
+	status=0; $(MAKE) --no-print-directory l3-engine-src-check L3_CHECK_COPY=$(L3_ENGINE_BAD)/clamp L3_CHECK_BASE=$(L3_SRC) \
+	  L3_CHECK_PATCH=$(L3_CLAMP_PATCH) > $(L3_ENGINE_BAD)/clamp.log 2>&1 || status=$$?; \
+	  cat $(L3_ENGINE_BAD)/clamp.log; test $$status -ne 0
+	grep -q "in more than $(L3_CLAMP_PATCH)" $(L3_ENGINE_BAD)/clamp.log
+	cp -r $(L3_ENGINE_SRC) $(L3_ENGINE_BAD)/engine
+	sed -i '1a\\' $(L3_ENGINE_BAD)/engine/rtl/hb_reset_sync.sv
+	status=0; $(MAKE) --no-print-directory l3-engine-src-check L3_CHECK_COPY=$(L3_ENGINE_BAD)/engine \
+	  L3_CHECK_BASE=$(L3_CLAMP_SRC) L3_CHECK_PATCH=$(L3_MEND_DIFF) > $(L3_ENGINE_BAD)/engine.log 2>&1 || status=$$?; \
+	  cat $(L3_ENGINE_BAD)/engine.log; test $$status -ne 0
+	grep -q "in more than $(L3_MEND_DIFF)" $(L3_ENGINE_BAD)/engine.log
+
+# The reset pulse run must fail on release 1.4's source with the test alone.
+L3_PULSE_BAD := build/l3/reset_pulse_fails
+
+.PHONY: l3-reset-pulse-fails
+
+l3-reset-pulse-fails: $(L3_ENGINE_SRC)/applied
+	rm -rf $(L3_PULSE_BAD)
+	mkdir -p $(L3_PULSE_BAD)
+	cp -r $(L3_CLAMP_SRC) $(L3_PULSE_BAD)/src
+	patch -p1 -s -d $(L3_PULSE_BAD)/src < $(L3_MEND_TESTS)
+	cmp -s $(L3_PULSE_BAD)/src/tb/halfbeak_tb.sv $(L3_ENGINE_SRC)/tb/halfbeak_tb.sv
+	! cmp -s $(L3_PULSE_BAD)/src/rtl/hb_reset_sync.sv $(L3_ENGINE_SRC)/rtl/hb_reset_sync.sv
+	$(call lp_bench_build,$(L3_PULSE_BAD),$(L3_PULSE_BAD)/src)
+	$(L3_PULSE_BAD)/obj/halfbeak_tb $(RESET_PULSE_RUN) +lanes=3 > $(L3_PULSE_BAD)/run.log 2>&1 || true
+	$(call reset_pulse_failed,$(L3_PULSE_BAD)/run.log)
+
+# Sign-off of the three-lane engine
+# Its source copies, flow, leakage recovery and hand-off views, with its
+# abstract held to release 1.4's, then its closed and recovered layouts side
+# by side, and the project's own checks on both. The flow's own make runs
+# its stages in order, so it runs with one job.
+.PHONY: signoff signoff-l3 l3-signoff-closed l3-signoff-recovered
+
+signoff: signoff-release-1.7
+
+signoff-l3:
+	$(MAKE) -j1 l3-src l3-src-fails l3-engine-src l3-engine-src-fails l3-reset-pulse-fails
+	$(MAKE) -j1 handoff check-abstract check-abstract-fails GRADE=l3
+	$(MAKE) -j2 --output-sync=target l3-signoff-closed l3-signoff-recovered
+	$(MAKE) -j1 level-checks GRADE=l3
 
 l3-signoff-closed:
 	signoff run signoff/$(TOP)_l3.toml $(SIGNOFF_ARGS)
 
 l3-signoff-recovered:
 	signoff run signoff/$(TOP)_l3_recovered.toml $(SIGNOFF_ARGS)
-
-# Clamp count of release 1.4
-# The three-lane derivative's source with the clamp count's patch, built as
-# a copy of release 1.3's derivative source. The copy must differ from it in
-# the patch alone.
-L3_ECO_PATCH := eco/clamp_count.patch
-L3_ECO       := build/l3/eco1
-L3_ECO_SRC   := $(L3_ECO)/src
-L3_ECO_RTL_FILES := $(patsubst rtl/%,$(L3_ECO_SRC)/rtl/%,$(RELEASE_RTL_FILES))
-
-.PHONY: l3-eco-src l3-eco-src-check l3-eco-src-fails
-
-$(L3_ECO)/stamps/src.sum: FORCE
-	$(call stamp,$(L3_ECO_PATCH),)
-
-$(L3_ECO_SRC)/applied: $(L3_ECO)/stamps/src.sum $(L3_SRC)/applied
-	rm -rf $(L3_ECO_SRC)
-	mkdir -p $(L3_ECO_SRC)
-	cp -r $(L3_SRC)/rtl $(L3_SRC)/tb $(L3_ECO_SRC)/
-	patch -p1 -s -d $(L3_ECO_SRC) < $(L3_ECO_PATCH)
-	$(call l3_eco_src_check,$(L3_ECO_SRC))
-	touch $@
-
-# $(1) is the copy to hold to release 1.3's derivative source and the patch
-define l3_eco_src_check
-	cd $(dir $(L3_SRC)) && diff -ruN -x applied $(notdir $(L3_SRC)) $(abspath $(1)) \
-	  | grep -v -E '^(diff|---|\+\+\+) ' > $(abspath $(1)).diff || true
-	grep -v -E '^(diff|---|\+\+\+) ' $(L3_ECO_PATCH) > $(1).expected
-	cmp -s $(1).diff $(1).expected || { echo "the clamp count's source differs from release 1.3's" \
-	  "derivative source in more than $(L3_ECO_PATCH):"; diff $(1).expected $(1).diff | head -20; exit 1; }
-endef
-
-l3-eco-src: $(L3_ECO_SRC)/applied
-
-# The copy must fail its check on one more change than the patch, here a
-# blank line.
-L3_ECO_SRC_BAD := $(L3_ECO)/src_fails
-
-l3-eco-src-check:
-	$(call l3_eco_src_check,$(L3_ECO_SRC_CHECK))
-
-l3-eco-src-fails: $(L3_ECO_SRC)/applied
-	rm -rf $(L3_ECO_SRC_BAD)
-	mkdir -p $(L3_ECO_SRC_BAD)
-	cp -r $(L3_ECO_SRC) $(L3_ECO_SRC_BAD)/src
-	sed -i '1a\\' $(L3_ECO_SRC_BAD)/src/rtl/hb_out_stage.sv
-	status=0; $(MAKE) --no-print-directory l3-eco-src-check L3_ECO_SRC_CHECK=$(L3_ECO_SRC_BAD)/src \
-	  > $(L3_ECO_SRC_BAD)/check.log 2>&1 || status=$$?; \
-	  cat $(L3_ECO_SRC_BAD)/check.log; test $$status -ne 0
-	grep -q "in more than $(L3_ECO_PATCH)" $(L3_ECO_SRC_BAD)/check.log
-
-# Synthesis of the patched source
-# Once as the design is built, for equivalence and sign-off, and once on
-# the spare cells' masters alone, from which the patch takes its gates.
-L3_ECO_SDC          := constraints/$(TOP)_l3_func.sdc
-L3_ECO_SYNTH        := $(L3_ECO)/synth/$(TOP).v
-L3_ECO_SPARES_SYNTH := $(L3_ECO)/synth_spares/$(TOP).v
-
-.PHONY: l3-eco-synth
-
-$(L3_ECO)/stamps/synth.sum: $(L3_ECO_SRC)/applied FORCE
-	$(call stamp,$(L3_ECO_RTL_FILES) $(wildcard constraints/$(TOP)_l3_*.sdc) constraints/$(TOP)_common.sdc \
-	  tools/synth.tcl tools/synth_spares.tcl tools/tools.mk tools/eco.mk,LANES=3)
-
-$(L3_ECO_SYNTH): SYNTH_DIR := $(L3_ECO)/synth
-$(L3_ECO_SPARES_SYNTH): SYNTH_DIR := $(L3_ECO)/synth_spares
-$(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH): RTL_FILES := $(L3_ECO_RTL_FILES)
-$(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH): LANES := 3
-$(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH): SDC := $(L3_ECO_SDC)
-
-$(L3_ECO_SYNTH): $(L3_ECO)/stamps/synth.sum
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-
-$(L3_ECO_SPARES_SYNTH): $(L3_ECO)/stamps/synth.sum
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE_SPARES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-
-l3-eco-synth: $(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH)
-
-# Start of the change
-# Release 1.3's closed and recovered derivative layouts, rebuilt from
-# committed files and held to the digests of a clean rebuild at its release
-# commit. The check must fail on a recovered DEF with one cell moved.
-L3_RESULTS        := build/l3/flow/results/asap7/$(TOP)
-L3_CLOSED_DEF     := build/l3/flow/final/$(TOP).def
-L3_RECOVERED_DEF  := build/l3/flow/final_recovered/$(TOP).def
-L3_RECOVERED_ODB  := $(L3_RESULTS)/recovered/6_final.odb
-L3_DIGESTS        := eco/release_1.3.sha256
-L3_START_CHECK     = python3 scripts/release_digests.py $(L3_DIGESTS)
-L3_START_BAD      := $(L3_ECO)/start_fails
-
-.PHONY: l3-eco-start l3-eco-start-fails
-
-l3-eco-start:
-	$(MAKE) recover GRADE=l3
-	$(L3_START_CHECK) $(L3_CLOSED_DEF) $(L3_RECOVERED_DEF)
-
-l3-eco-start-fails: l3-eco-start
-	rm -rf $(L3_START_BAD)
-	mkdir -p $(L3_START_BAD)
-	awk '/^COMPONENTS/ { inside = 1 } inside && /PLACED \(/ && !done { sub(/PLACED \( [0-9]+/, "&0"); done = 1 } { print }' \
-	  $(L3_RECOVERED_DEF) > $(L3_START_BAD)/$(TOP).def
-	! cmp -s $(L3_RECOVERED_DEF) $(L3_START_BAD)/$(TOP).def
-	status=0; $(L3_START_CHECK) $(L3_RECOVERED_DEF)=$(L3_START_BAD)/$(TOP).def > $(L3_START_BAD)/check.log || status=$$?; \
-	  cat $(L3_START_BAD)/check.log; test $$status -eq 1
-	grep -q '^FAIL $(L3_RECOVERED_DEF): .* is not the release' $(L3_START_BAD)/check.log
-
-# Patch on the spares
-# Derived from the recovered layout's netlist, its spare-cell table and the
-# synthesis on the spare masters, and committed beside the stage that
-# applies it; a derived patch that differs from the committed one stops
-# the build. The register bus block's logic takes the islands nearest it,
-# its own first, and the output stage's its own first. The output stage's
-# clamp selects are taken into registers in lane 1's island, nearest those
-# selects, and the empty tile's marker in the sequencer's, nearest the
-# empty-slot register. Where equal released nets are found, those with
-# setup slack to spare are read first. The rdata and err registers keep
-# their released gates and take the new terms on those gates' early inputs.
-# Spare spare_csr_152, beside a tie cell, left its pins unreachable for two
-# of the patch's nets (run r21), so it stays free.
-L3_ECO_PATCH_FILE  := eco/spare_patch_$(TOP)_l3.tcl
-L3_ECO_CHAINS_FILE := eco/scan_chains_$(TOP)_l3_eco1.tsv
-L3_SPARE_TABLE     := views/l3/$(TOP)_l3_spare_cells.tsv
-L3_ECO_WORK        := $(L3_ECO)/patch
-L3_NET_SLACK       := $(L3_ECO)/net_slack.tsv
-L3_ECO_MAP = python3 scripts/eco_spares.py --golden $(L3_ECO_SPARES_SYNTH) --liberty $(PLATFORM_DIR)/lib/NLDM \
-  --sat "$(SAT_SOLVER)" --level $(TOP)_l3_eco1 --scope u_csr. --scope u_out_stage. \
-  --island u_csr=csr,sequencer,edge_in,lane0 --island u_out_stage=out_stage,lane1,sequencer --clock-buffer u_csr \
-  --pin 'u_out_stage.g_pack_3.u_stage_gate*=lane1' --pin 'u_out_stage.g_pack_3.stage_*=lane1' \
-  --pin 'u_out_stage.g_pack_3.u_marker_gate*=sequencer' --pin 'u_out_stage.g_pack_3.o2_empty_last*=sequencer' \
-  --pin 'u_out_stage.g_pack_3.o3_empty_last*=sequencer' \
-  --join 'u_csr.rdata[*]=or:u_csr.clamp_response[*]' \
-  --join 'u_csr.err=mux:u_csr.clamp_error_select,u_csr.clamp_error_value' \
-  --avoid spare_csr_152 --net-slack $(L3_NET_SLACK) --spares $(L3_SPARE_TABLE)
-
-# Setup slack of every released net, so that the patch reads the nets with
-# slack to spare among equal ones
-$(L3_NET_SLACK): scripts/net_slack.tcl | l3-eco-start
-	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) ODB_FILE=$(L3_RECOVERED_ODB) SPEF_FILE=$(L3_RESULTS)/recovered/6_final.spef \
-	  SDC_FILE=$(L3_ECO_SDC) SLACK_FILE=$@.new $(PNR_SCRIPT) scripts/net_slack.tcl > $(@D)/net_slack.log 2>&1 \
-	  || { tail -20 $(@D)/net_slack.log; exit 1; }
-	mv $@.new $@
-
-.PHONY: l3-eco-patch l3-eco-patch-update
-
-$(L3_ECO)/stamps/patch.sum: FORCE | l3-eco-start $(L3_ECO_SPARES_SYNTH) $(L3_NET_SLACK)
-	$(call stamp,$(L3_RESULTS)/recovered/6_final.v $(L3_RESULTS)/recovered/6_final.def $(L3_RESULTS)/base/scan_chains.tsv \
-	  $(L3_ECO_SPARES_SYNTH) $(L3_SPARE_TABLE) $(L3_NET_SLACK) scripts/eco_spares.py scripts/eco_patch.py tools/eco.mk,$(L3_ECO_MAP))
-
-$(L3_ECO_WORK)/patch.tcl: $(L3_ECO)/stamps/patch.sum
-	rm -rf $(L3_ECO_WORK)
-	mkdir -p $(L3_ECO_WORK)
-	$(L3_ECO_MAP) --layout $(L3_RESULTS)/recovered/6_final.v --def $(L3_RESULTS)/recovered/6_final.def \
-	  --chains $(L3_RESULTS)/base/scan_chains.tsv --chains-out $(L3_ECO_WORK)/scan_chains.tsv --work $(L3_ECO_WORK)/solver \
-	  --patched $(L3_ECO_WORK)/patched.v --out $@.new > $(L3_ECO_WORK)/patch.log 2>&1 || { tail -20 $(L3_ECO_WORK)/patch.log; exit 1; }
-	grep -v '^substituted' $(L3_ECO_WORK)/patch.log
-	mv $@.new $@
-
-l3-eco-patch: $(L3_ECO_WORK)/patch.tcl
-	cmp $(L3_ECO_WORK)/patch.tcl $(L3_ECO_PATCH_FILE) && cmp $(L3_ECO_WORK)/scan_chains.tsv $(L3_ECO_CHAINS_FILE) \
-	  || { echo "the committed patch differs from the one derived now: see $(L3_ECO_WORK), then make l3-eco-patch-update"; exit 1; }
-
-l3-eco-patch-update: $(L3_ECO_WORK)/patch.tcl
-	cp $(L3_ECO_WORK)/patch.tcl $(L3_ECO_PATCH_FILE)
-	cp $(L3_ECO_WORK)/scan_chains.tsv $(L3_ECO_CHAINS_FILE)
-
-# ECO stage
-# The patch moves pins in the recovered database, and the nets whose pins
-# changed are routed among all others held as they are, in a scratch copy;
-# their wiring then joins the patched layout, and the flow's final stage
-# writes the database, netlist, parasitics and GDS as a variant.
-L3_ECO_RESULTS   := $(L3_RESULTS)/eco1
-L3_ECO_ODB       := $(L3_ECO_RESULTS)/6_final.odb
-L3_ECO_FINAL_DIR := build/l3/flow/final_eco1
-L3_ECO_DEF       := $(L3_ECO_FINAL_DIR)/$(TOP).def
-L3_ECO_GDS       := $(L3_ECO_FINAL_DIR)/$(TOP).gds
-L3_ECO_STAGE     := $(L3_ECO)/stage
-L3_ECO_CHAINS    := $(L3_ECO_RESULTS)/scan_chains.tsv
-
-.PHONY: l3-eco
-
-$(L3_ECO)/stamps/stage.sum: FORCE | l3-eco-patch
-	$(call stamp,$(L3_RECOVERED_ODB) $(L3_ECO_PATCH_FILE) $(L3_ECO_CHAINS_FILE) eco/spare_patch.tcl eco/spare_route.tcl \
-	  eco/spare_final.tcl scripts/def_splice.py flow/config.mk flow/config_l3.mk flow/write_def.tcl tools/tools.mk tools/eco.mk,\
-	  BACKEND_CORES=$(BACKEND_CORES))
-
-$(L3_ECO_GDS): $(L3_ECO)/stamps/stage.sum
-	rm -rf $(L3_ECO_RESULTS) $(L3_ECO_FINAL_DIR) $(L3_ECO_STAGE)
-	mkdir -p $(L3_ECO_RESULTS) $(L3_ECO_STAGE)
-	ODB_FILE=$(L3_RECOVERED_ODB) PATCH_FILE=$(L3_ECO_PATCH_FILE) NETS_FILE=$(L3_ECO_STAGE)/nets.txt \
-	  DEF_FILE=$(L3_ECO_STAGE)/patched.def $(PNR_BACKEND_SCRIPT) eco/spare_patch.tcl > $(L3_ECO_STAGE)/patch.log 2>&1 \
-	  || { tail -20 $(L3_ECO_STAGE)/patch.log; exit 1; }
-	grep -E '^(Spares used|Nets to route)' $(L3_ECO_STAGE)/patch.log
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(L3_ECO_STAGE)/patched.def NETS_FILE=$(L3_ECO_STAGE)/nets.txt \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 DRC_FILE=$(L3_ECO_STAGE)/drc.rpt ROUTED_DEF_FILE=$(L3_ECO_STAGE)/routed.def \
-	  $(PNR_BACKEND_SCRIPT) eco/spare_route.tcl > $(L3_ECO_STAGE)/route.log 2>&1 || { tail -20 $(L3_ECO_STAGE)/route.log; exit 1; }
-	grep -E '^(Held nets|Router call)' $(L3_ECO_STAGE)/route.log
-	python3 scripts/def_splice.py --into $(L3_ECO_STAGE)/patched.def --from $(L3_ECO_STAGE)/routed.def \
-	  --nets $(L3_ECO_STAGE)/nets.txt --out $(L3_ECO_STAGE)/spliced.def
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(L3_ECO_STAGE)/spliced.def OUTPUT_ODB=$(L3_ECO_RESULTS)/6_1_fill.odb \
-	  $(PNR_BACKEND_SCRIPT) eco/spare_final.tcl > $(L3_ECO_STAGE)/final.log 2>&1 || { tail -20 $(L3_ECO_STAGE)/final.log; exit 1; }
-	cp $(L3_RESULTS)/recovered/5_route.sdc $(L3_RESULTS)/recovered/6_1_fill.sdc $(L3_ECO_RESULTS)/
-	cp $(L3_ECO_CHAINS_FILE) $(L3_ECO_CHAINS)
-	$(BACKEND_MAKE) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds > $(L3_ECO_STAGE)/flow.log 2>&1 \
-	  || { tail -20 $(L3_ECO_STAGE)/flow.log; exit 1; }
-	mkdir -p $(L3_ECO_FINAL_DIR)
-	ODB_FILE=$(L3_ECO_ODB) DEF_FILE=$(L3_ECO_DEF) $(PNR_SCRIPT) flow/write_def.tcl > $(L3_ECO_STAGE)/write_def.log 2>&1
-	cp $(L3_ECO_RESULTS)/6_final.gds $(L3_ECO_GDS)
-
-$(L3_ECO_GDS): FLOW_CONFIG := flow/config_l3.mk
-$(L3_ECO_GDS): FLOW_DIR := build/l3/flow
-
-l3-eco: $(L3_ECO_GDS)
-
-# Equivalence of the ECO'd layout with the patched source's synthesis,
-# register by register with scan_en held low
-L3_ECO_EQUIVALENCE_DIR := $(L3_ECO)/equivalence
-
-define l3_eco_equivalence
-	rm -rf $(1)
-	mkdir -p $(1)/in
-	DESIGN_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(MACRO_LEFS)" VERILOG_FILE=$(L3_ECO_SYNTH) \
-	  NETLIST_FILE=$(1)/in/synthesized.v $(PNR_SCRIPT) flow/write_netlist.tcl > $(1)/netlists.log 2>&1
-	$(2) NETLIST_FILE=$(1)/in/placed.v $(PNR_SCRIPT) flow/write_netlist.tcl >> $(1)/netlists.log 2>&1
-	echo "$$LAYOUT_JOB" > $(1)/job.yaml
-	cd $$(realpath $(1)) && $(EQUIVALENCE) > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	tail -1 $(1)/run.log
-endef
-
-.PHONY: l3-eco-equivalence l3-eco-ci
-
-l3-eco-equivalence: $(L3_ECO_GDS) $(L3_ECO_SYNTH)
-	$(call l3_eco_equivalence,$(L3_ECO_EQUIVALENCE_DIR),ODB_FILE=$(L3_ECO_ODB))
-
-# In CI the patch is derived on the placed derivative, whose spares are
-# those of the release, and the patched netlist is proved equal to the
-# patched source's synthesis. A change to the patch or the source that the
-# spares cannot take fails here first.
-L3_ECO_CI_DIR := $(L3_ECO)/ci
-L3_PLACED_DEF := $(L3_RESULTS)/base/3_3_place_gp.def
-L3_PLACED_ODB := $(L3_RESULTS)/base/3_3_place_gp.odb
-
-l3-eco-ci: $(L3_ECO_SYNTH) $(L3_ECO_SPARES_SYNTH)
-	$(MAKE) place GRADE=l3
-	rm -rf $(L3_ECO_CI_DIR)
-	mkdir -p $(L3_ECO_CI_DIR)
-	ODB_FILE=$(L3_PLACED_ODB) NETLIST_FILE=$(L3_ECO_CI_DIR)/placed.v $(PNR_SCRIPT) flow/write_netlist.tcl \
-	  > $(L3_ECO_CI_DIR)/netlist.log 2>&1
-	$(MAKE) spare-table GRADE=l3 CHECK_DEF=$(L3_PLACED_DEF) CHECKS_DIR=$(L3_ECO_CI_DIR)
-	$(subst --net-slack $(L3_NET_SLACK) ,,$(subst --spares $(L3_SPARE_TABLE),--spares $(L3_ECO_CI_DIR)/spare_cells_3_3_place_gp.tsv,$(L3_ECO_MAP))) \
-	  --layout $(L3_ECO_CI_DIR)/placed.v --def $(L3_PLACED_DEF) --chains $(L3_RESULTS)/base/scan_chains.tsv \
-	  --chains-out $(L3_ECO_CI_DIR)/scan_chains.tsv --work $(L3_ECO_CI_DIR)/solver --patched $(L3_ECO_CI_DIR)/patched.v \
-	  --out $(L3_ECO_CI_DIR)/patch.tcl > $(L3_ECO_CI_DIR)/patch.log 2>&1 || { tail -20 $(L3_ECO_CI_DIR)/patch.log; exit 1; }
-	grep -v -e '^substituted' -e '^joined' $(L3_ECO_CI_DIR)/patch.log
-	$(call l3_eco_equivalence,$(L3_ECO_CI_DIR)/equivalence,DESIGN_TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  MACRO_LEFS="$(MACRO_LEFS)" VERILOG_FILE=$(L3_ECO_CI_DIR)/patched.v)
-
-# Hand-off of release 1.4
-# The release 1.1 hand-off rules, on the ECO'd layout, into a folder of the
-# change's own; its leakage report sets release 1.3's recovered layout
-# beside it. The abstract, both timing models and the spare-cell table, with
-# each spare marked used or free, are committed in views/l3/eco1/, and the
-# gate-level patch goes with the hand-off.
-L3_ECO_HANDOFF_DIR := $(L3_ECO)/handoff
-L3_ECO_VIEWS_DIR   := views/l3/eco1
-L3_ECO_CHECKS      := build/l3/checks/eco1
-L3_ECO_SPARE_CELLS := $(L3_ECO_CHECKS)/spare_cells_$(TOP).tsv
-L3_ECO_HANDOFF = $(MAKE) -o $(L3_ECO_GDS) GRADE=l3 HANDOFF_DIR=$(L3_ECO_HANDOFF_DIR) STAMPS=$(L3_ECO)/stamps/handoff \
-  RESULTS=$(L3_RESULTS)/recovered RECOVERED_RESULTS=$(L3_ECO_RESULTS) RECOVERED_ODB=$(L3_ECO_ODB) RECOVERED_GDS=$(L3_ECO_GDS) \
-  VIEW_NOTE="Generated by make l3-eco-handoff (flow/handoff.tcl) from the clamp count ECO of $(TOP)_l3, release 1.4; do not edit" \
-  LEAKAGE_BEFORE_TITLE="Recovered layout of release 1.3" LEAKAGE_AFTER_TITLE="Layout of release 1.4 with the clamp count (hand-off)"
-
-.PHONY: l3-eco-handoff l3-eco-views l3-eco-abstract l3-eco-spare-table
-
-l3-eco-handoff: $(L3_ECO_GDS)
-	$(L3_ECO_HANDOFF) handoff
-	cp $(L3_ECO_PATCH_FILE) $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3_gate_patch.tcl
-
-l3-eco-spare-table: $(L3_ECO_GDS)
-	$(MAKE) spare-table GRADE=l3 SPARE_STATE=1 CHECK_DEF=$(L3_ECO_DEF) CHECKS_DIR=$(L3_ECO_CHECKS)
-
-l3-eco-views: l3-eco-handoff l3-eco-spare-table
-	mkdir -p $(L3_ECO_VIEWS_DIR)
-	cp $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3.lef $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3_ss.lib $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3_ff.lib \
-	  $(L3_ECO_VIEWS_DIR)/
-	cp $(L3_ECO_SPARE_CELLS) $(L3_ECO_VIEWS_DIR)/$(TOP)_l3_spare_cells.tsv
-
-# The abstract must have release 1.3's outline and pins.
-l3-eco-abstract: l3-eco-handoff
-	python3 scripts/compare_abstracts.py views/l3/$(TOP)_l3.lef $(L3_ECO_HANDOFF_DIR)/$(TOP)_l3.lef
-
-# Checks of the ECO'd layout
-# The routed table is written with each spare's state, used or free, and
-# the checks then skip the free spares of that table alone. The committed
-# table must equal it.
-.PHONY: l3-eco-checks
-
-l3-eco-checks: l3-eco-spare-table
-	$(MAKE) -o $(L3_ECO_GDS) checks spares-fails GRADE=l3 SPARE_STATE=1 SPARE_CELLS=$(L3_ECO_SPARE_CELLS) \
-	  CHECK_NETLIST=$(L3_ECO_RESULTS)/6_final.v CHECK_DEF=$(L3_ECO_DEF) CHECK_SPEF=$(L3_ECO_RESULTS)/6_final.spef \
-	  CHECK_SYNTH=$(L3_ECO_SYNTH) CHECK_DESIGN=design_l3_eco1.json SCAN_CHAINS=$(L3_ECO_CHAINS) CHECKS_DIR=$(L3_ECO_CHECKS) \
-	  SPARES_BAD=$(L3_ECO_CHECKS)/spares_fails
-	cmp $(L3_ECO_VIEWS_DIR)/$(TOP)_l3_spare_cells.tsv $(L3_ECO_SPARE_CELLS) \
-	  || { echo "the committed spare-cell table differs from the ECO'd layout's: make l3-eco-views"; exit 1; }
-	$(MAKE) l3-eco-src-fails l3-eco-start-fails
-	$(MAKE) count-bench COUNT_BENCH_RTL=$(L3_ECO_SRC)/rtl COUNT_BENCH_DIR=$(L3_ECO)/count_bench
-
-# Sign-off of release 1.4
-# Release 1.3's derivative is rebuilt and held to its digests, the patch is
-# derived again and held to the committed one, the ECO is made, and the
-# ECO'd layout is proved equal to the patched source and signed off with its
-# hand-off views and the project's own checks.
-.PHONY: signoff-release-1.3 signoff-release-1.4
-
-signoff-release-1.4:
-	$(MAKE) -j1 l3-eco-src
-	$(MAKE) -j1 l3-eco
-	$(MAKE) -j1 l3-eco-equivalence l3-eco-handoff l3-eco-abstract l3-eco-spare-table
-	signoff run signoff/$(TOP)_l3_eco1.toml $(SIGNOFF_ARGS)
-	$(MAKE) -j1 l3-eco-checks
-
-signoff-release-1.3:
-	$(MAKE) -j1 eco-src l3-src
-	$(MAKE) -j2 --output-sync=target signoff-release-1.2 l3-handoff
-	$(MAKE) -j2 --output-sync=target l3-signoff-closed l3-signoff-recovered
-	$(MAKE) -j1 level-checks GRADE=l3
-
-# Picture of the ECO'd layout: the spare islands, with the used spares and
-# the change's new nets in the second colour
-.PHONY: l3-eco-picture
-
-l3-eco-picture: l3-eco-spare-table
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(L3_ECO_DEF) PICTURE=doc/$(TOP)_l3_eco1_routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SPARE_CELLS=$(L3_ECO_SPARE_CELLS) NEW_NETS='eco_n*' openroad -gui -exit flow/picture.tcl
 
 # Lower-power revision of release 1.5
 # Release 1.2's four-lane source with two patches of its own. The mask
@@ -2043,33 +1779,44 @@ lp-signoff-recovered:
 lp-signoff-mask:
 	signoff run signoff/$(TOP)_lp_mask.toml $(SIGNOFF_ARGS)
 
-# Memory BIST revision (release 1.6)
-# Its source is release 1.5's with eco/mbist.patch, which adds the BIST, and
-# its tests come in eco/mbist_tests.patch, which may only add lines, to the
-# testbench and to a copy of the memory model that plants faults. Both are
-# applied to a copy in build/mbist/src, which must differ from release
-# 1.5's by exactly the two patches.
+# Memory BIST revision (release 1.6, mended in release 1.7)
+# Release 1.6's source is release 1.5's with eco/mbist.patch, which adds the
+# BIST, and its tests come in eco/mbist_tests.patch, which may only add
+# lines, to the testbench and to a copy of the memory model that plants
+# faults. Both are applied to a copy in build/mbist/released, which must
+# differ from release 1.5's by exactly the two patches. Release 1.7 then
+# mends the reset synchronizer with eco/reset_sync.patch and its test in
+# eco/reset_pulse_tests.patch, in build/mbist/src, which must differ from
+# release 1.6's by exactly those two.
 MBIST_DIR         := build/mbist
 MBIST_PATCH       := eco/mbist.patch
 MBIST_TESTS_PATCH := eco/mbist_tests.patch
 MBIST_BASE        := $(MBIST_DIR)/base
+MBIST_RELEASED    := $(MBIST_DIR)/released
+MBIST_MEND_TESTS  := eco/reset_pulse_tests.patch
 
 .PHONY: mbist-src mbist-src-check mbist-src-fails
 
 $(MBIST_DIR)/stamps/src.sum: FORCE
-	$(call stamp,$(MBIST_PATCH) $(MBIST_TESTS_PATCH) tb/models/fakeram_256x64.sv,)
+	$(call stamp,$(MBIST_PATCH) $(MBIST_TESTS_PATCH) $(RESET_PATCH) $(MBIST_MEND_TESTS) tb/models/fakeram_256x64.sv,)
 
 $(MBIST_SRC)/applied: $(MBIST_DIR)/stamps/src.sum $(LP_SRC)/applied
-	rm -rf $(MBIST_SRC) $(MBIST_BASE)
+	rm -rf $(MBIST_SRC) $(MBIST_BASE) $(MBIST_RELEASED)
 	mkdir -p $(MBIST_BASE)/tb/models
 	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(MBIST_BASE)/
 	cp tb/models/fakeram_256x64.sv $(MBIST_BASE)/tb/models/
-	cp -r $(MBIST_BASE) $(MBIST_SRC)
-	patch -p1 -s -d $(MBIST_SRC) < $(MBIST_PATCH)
+	cp -r $(MBIST_BASE) $(MBIST_RELEASED)
+	patch -p1 -s -d $(MBIST_RELEASED) < $(MBIST_PATCH)
 	$(call adds_only_check,$(MBIST_TESTS_PATCH))
-	patch -p1 -s -d $(MBIST_SRC) < $(MBIST_TESTS_PATCH)
+	patch -p1 -s -d $(MBIST_RELEASED) < $(MBIST_TESTS_PATCH)
 	cat $(MBIST_PATCH) $(MBIST_TESTS_PATCH) > $(MBIST_DIR)/patches.diff
-	$(call patch_only_check,$(MBIST_SRC),$(MBIST_BASE),$(MBIST_DIR)/patches.diff)
+	$(call patch_only_check,$(MBIST_RELEASED),$(MBIST_BASE),$(MBIST_DIR)/patches.diff)
+	cp -r $(MBIST_RELEASED) $(MBIST_SRC)
+	patch -p1 -s -d $(MBIST_SRC) < $(RESET_PATCH)
+	$(call adds_only_check,$(MBIST_MEND_TESTS))
+	patch -p1 -s -d $(MBIST_SRC) < $(MBIST_MEND_TESTS)
+	cat $(RESET_PATCH) $(MBIST_MEND_TESTS) > $(MBIST_DIR)/mend.diff
+	$(call patch_only_check,$(MBIST_SRC),$(MBIST_RELEASED),$(MBIST_DIR)/mend.diff)
 	touch $@
 
 mbist-src: $(MBIST_SRC)/applied
@@ -2079,7 +1826,7 @@ mbist-src: $(MBIST_SRC)/applied
 MBIST_SRC_BAD := $(MBIST_DIR)/src_fails
 
 mbist-src-check:
-	$(call patch_only_check,$(MBIST_SRC_CHECK),$(MBIST_BASE),$(MBIST_DIR)/patches.diff)
+	$(call patch_only_check,$(MBIST_SRC_CHECK),$(MBIST_RELEASED),$(MBIST_DIR)/mend.diff)
 
 mbist-src-fails: $(MBIST_SRC)/applied
 	rm -rf $(MBIST_SRC_BAD)
@@ -2088,7 +1835,34 @@ mbist-src-fails: $(MBIST_SRC)/applied
 	sed -i '1a\\' $(MBIST_SRC_BAD)/src/rtl/hb_mbist.sv
 	status=0; $(MAKE) --no-print-directory mbist-src-check MBIST_SRC_CHECK=$(MBIST_SRC_BAD)/src \
 	  > $(MBIST_SRC_BAD)/check.log 2>&1 || status=$$?; cat $(MBIST_SRC_BAD)/check.log; test $$status -ne 0
-	grep -q "in more than $(MBIST_DIR)/patches.diff" $(MBIST_SRC_BAD)/check.log
+	grep -q "in more than $(MBIST_DIR)/mend.diff" $(MBIST_SRC_BAD)/check.log
+
+# The reset pulse run must fail on release 1.6's source with the test
+# alone, whose reset synchronizer raises both handshakes for a cycle after a
+# pulse with no clk edge in it.
+MBIST_PULSE_BAD := $(MBIST_DIR)/reset_pulse_fails
+RESET_PULSE_RUN := +test=order +then_reset_pulse +period_ns=0.889
+
+# $(1) is a run's log
+define reset_pulse_failed
+	grep 'BENCH FAIL' $(1) | head -6 || true
+	if $(call lp_bench_passed,$(1)); then echo "the reset pulse run passed on the unmended synchronizer"; exit 1; fi
+	grep -q 'pulse 0: edge_tready rose before RUN was set' $(1)
+	grep -q 'pulse 0: pix_tvalid rose before RUN was set' $(1)
+endef
+
+.PHONY: mbist-reset-pulse-fails
+
+mbist-reset-pulse-fails: $(MBIST_SRC)/applied
+	rm -rf $(MBIST_PULSE_BAD)
+	mkdir -p $(MBIST_PULSE_BAD)
+	cp -r $(MBIST_RELEASED) $(MBIST_PULSE_BAD)/src
+	patch -p1 -s -d $(MBIST_PULSE_BAD)/src < $(MBIST_MEND_TESTS)
+	cmp -s $(MBIST_PULSE_BAD)/src/tb/halfbeak_tb.sv $(MBIST_SRC)/tb/halfbeak_tb.sv
+	! cmp -s $(MBIST_PULSE_BAD)/src/rtl/hb_reset_sync.sv $(MBIST_SRC)/rtl/hb_reset_sync.sv
+	$(call MBIST_T_BUILD,$(MBIST_PULSE_BAD),$(MBIST_PULSE_BAD)/src)
+	$(MBIST_PULSE_BAD)/obj/halfbeak_tb $(RESET_PULSE_RUN) > $(MBIST_PULSE_BAD)/run.log 2>&1 || true
+	$(call reset_pulse_failed,$(MBIST_PULSE_BAD)/run.log)
 
 # The reset simulation must fail on a copy of the RTL whose BIST results
 # (the third reset branch of the controller) have no reset, through an
@@ -2165,18 +1939,23 @@ mbist-phase-power:
 	$(POWER_BREAKDOWN) --signoff $(MBIST_DIR)/phase_whole --netlist $(MBIST_DIR)/flow/results/asap7/$(TOP)/recovered/6_final.v \
 	  --title "Release 1.6, memory test, whole test" --out $(MBIST_DIR)/power_test_whole.txt
 
-# Sign-off of release 1.6
+# Sign-off of the four-lane engine (release 1.7)
 # Release 1.5's layout, rebuilt and held to its digest, then the revision's
 # flow, recovery and hand-off views, with its abstract held to release
 # 1.5's. The four sign-off runs, of the closed and recovered layouts and of
 # the recovered one on the mask workload and on the memory test, then go
 # two at a time (four side by side outgrew the machine's 47 GB and were
 # killed), and the project's own checks on both layouts follow.
-.PHONY: signoff-release-1.6 mbist-signoff-closed mbist-signoff-recovered mbist-signoff-mask mbist-signoff-test
+.PHONY: signoff-release-1.7 signoff-mbist mbist-signoff-closed mbist-signoff-recovered mbist-signoff-mask mbist-signoff-test
 
-signoff-release-1.6:
+# Release 1.7 hands over both engines, signed off one after the other
+signoff-release-1.7:
+	$(MAKE) -j1 signoff-mbist
+	$(MAKE) -j1 signoff-l3
+
+signoff-mbist:
 	$(MAKE) -j1 mbist-reference mbist-reference-fails
-	$(MAKE) -j1 mbist-src
+	$(MAKE) -j1 mbist-src mbist-reset-pulse-fails
 	$(MAKE) -j1 handoff check-abstract check-abstract-fails GRADE=mbist
 	$(MAKE) -j2 --output-sync=target mbist-signoff-closed mbist-signoff-recovered mbist-signoff-mask mbist-signoff-test
 	$(MAKE) -j1 level-checks GRADE=mbist

@@ -34,6 +34,9 @@ export SCAN_IN_HOLD_MARGIN = 10
 # The scan enable tree is repaired for slew with scan_en free, 20% under
 # the limit.
 export SCAN_ENABLE_SLEW_MARGIN = 20
+# Clock buffers keep off the rail stubs at row ends beside the macros,
+# where one put the static drop over its limit (run r33).
+export CLOCK_BUFFER_STUBS = 1
 
 # Repair margins (ps)
 # Hold is repaired where sign-off needs it. After the tree only the misses

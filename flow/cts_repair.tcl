@@ -149,6 +149,79 @@ if {[info exists ::env(SCAN_ENABLE_SLEW_MARGIN)]} {
   }
   puts "Scan enable tree: [llength $tree] buffers and inverters kept"
 }
+# Clock buffers off rail stubs
+# A row that ends at a macro's halo or the keep-out ends short of the M5
+# strap there, so its rails past the last strap that it crosses reach the
+# grid from one side only. A clock buffer on such a stub put the static
+# drop at 1.37% (run r33), so with CLOCK_BUFFER_STUBS set, each clock buffer
+# there moves inside the row's last strap and legalization follows.
+if {[info exists ::env(CLOCK_BUFFER_STUBS)]} {
+  set straps {}
+  foreach net_name {VDD VSS} {
+    set xs {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        lappend xs [list [$wire xMin] [$wire xMax]]
+      }
+    }
+    lappend straps $xs
+  }
+  set core [$block getCoreArea]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_low [$box xMin]
+    set row_high [$box xMax]
+
+    # The first and the last strap that both nets' rails reach in the row
+    set first {}
+    set last {}
+    foreach xs $straps {
+      set net_first $row_high
+      set net_last $row_low
+      foreach strap $xs {
+        lassign $strap low high
+        if {$low >= $row_low && $high <= $row_high} {
+          set net_first [expr {min($net_first, $low)}]
+          set net_last [expr {max($net_last, $high)}]
+        }
+      }
+      lappend first $net_first
+      lappend last $net_last
+    }
+    lappend rows_at([$box yMin]) [list $row_low $row_high [tcl::mathfunc::max {*}$first] \
+      [tcl::mathfunc::min {*}$last] [[$row getSite] getWidth]]
+  }
+
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name]} {
+      continue
+    }
+    set inst_box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set width [expr {[$inst_box xMax] - [$inst_box xMin]}]
+    foreach span $rows_at([$inst_box yMin]) {
+      lassign $span row_low row_high inner_low inner_high site
+      if {[$inst_box xMin] < $row_low || [$inst_box xMax] > $row_high} {
+        continue
+      }
+      if {$row_high < [$core xMax] && [$inst_box xMax] > $inner_high} {
+        $inst setLocation [expr {$inner_high - $width - ($inner_high - $width - $row_low) % $site}] $y
+        incr moved
+        puts "Clock buffer $name moved off the rail stub at the east end of its row"
+      } elseif {$row_low > [$core xMin] && [$inst_box xMin] < $inner_low} {
+        $inst setLocation [expr {$inner_low + ($site - ($inner_low - $row_low) % $site) % $site}] $y
+        incr moved
+        puts "Clock buffer $name moved off the rail stub at the west end of its row"
+      }
+    }
+  }
+  puts "Clock buffers moved off rail stubs: $moved"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

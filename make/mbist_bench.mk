@@ -36,7 +36,7 @@ MBIST_T_PATCH_BAD := $(MBIST_DIR)/tests_patch_fails
 mbist-tests-fails: $(MBIST_SRC)/applied
 	rm -rf $(MBIST_T_PATCH_BAD)
 	mkdir -p $(MBIST_T_PATCH_BAD)
-	cd $(MBIST_T_PATCH_BAD) && cp -r $(abspath $(MBIST_BASE)) a && cp -r $(abspath $(MBIST_SRC)) b && rm -f b/applied
+	cd $(MBIST_T_PATCH_BAD) && cp -r $(abspath $(MBIST_BASE)) a && cp -r $(abspath $(MBIST_RELEASED)) b
 	patch -p1 -s -d $(MBIST_T_PATCH_BAD)/a < $(MBIST_PATCH)
 	sed -i 's/^  string       test_name = "workload";$$/  string       test_name = "mbist";/' $(MBIST_T_PATCH_BAD)/b/tb/halfbeak_tb.sv
 	cd $(MBIST_T_PATCH_BAD) && diff -ruN a b > bad.patch || true

@@ -1,6 +1,7 @@
-# Macros, scan, structure and crossings of the three-lane derivative. Its RTL
-# and testbench are release 1.2's, copied by make with the top's LANES
-# default set to 3, and every bench run takes +lanes=3.
+# Macros, scan, structure and crossings of the three-lane engine. Its source
+# is release 1.2's with LANES = 3, the clamp count and the mend of the reset
+# synchronizers, patched into copies by make, and every bench run takes
+# +lanes=3.
 
 design = "design_l3.json"
 

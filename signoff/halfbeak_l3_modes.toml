@@ -1,5 +1,5 @@
-# Modes and power of the three-lane derivative, for the closed and the
-# recovered layout alike
+# Modes and power of the three-lane engine, for the closed and the recovered
+# layout alike
 
 [[mode]]
 name = "func"

@@ -1,19 +1,0 @@
-# Modes and power of the three-lane derivative with the clamp count, whose
-# functional constraints add one multicycle path
-
-[[mode]]
-name = "func"
-sdc = ["constraints/halfbeak_l3_eco1_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/halfbeak_l3_shift.sdc"]
-
-# The workload run of the three-lane bench. Each SRAM is charged 2 mW on top
-# of what the workload's activity gives it, so that the drop is taken with
-# every macro at 2 mW or more.
-[power]
-workload = "test=workload,lanes=3"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-macro_mw.fakeram_256x64 = 2.0
