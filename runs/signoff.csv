@@ -115,19 +115,20 @@ halfbeak_l3,bench_tile_overhead_cycles,24
 halfbeak_l3,bench_tiles,72
 halfbeak_l3,bench_workload_end_ns,117566
 halfbeak_l3,bench_workload_start_ns,72112
-halfbeak_l3,cell_area_um2,4192.61
+halfbeak_l3,cell_area_um2,4242.5
 halfbeak_l3,core_area_um2,17881.1
 halfbeak_l3,die_area_um2,18175.3
-halfbeak_l3,excepted_endpoints,1018
-halfbeak_l3,exceptions,19
-halfbeak_l3,hold_slack_ns,0.015629
+halfbeak_l3,excepted_endpoints,1234
+halfbeak_l3,exceptions,21
+halfbeak_l3,hold_slack_ns,0.012682
 halfbeak_l3,max_delays_ns,15.889
+halfbeak_l3,multicycles,3
 halfbeak_l3,period_ns,0.889
-halfbeak_l3,power_mw,52.5453
-halfbeak_l3,setup_slack_ns,0.074728
-halfbeak_l3,synth_cells,20969
-halfbeak_l3,timed_endpoints,23643
-halfbeak_l3,wire_length_um,156537
+halfbeak_l3,power_mw,52.7283
+halfbeak_l3,setup_slack_ns,0.04677
+halfbeak_l3,synth_cells,21143
+halfbeak_l3,timed_endpoints,23782
+halfbeak_l3,wire_length_um,159243
 halfbeak_l3_eco1,bench_cycles,51131
 halfbeak_l3_eco1,bench_idle_end_ns,119468
 halfbeak_l3_eco1,bench_idle_start_ns,117690
@@ -158,19 +159,20 @@ halfbeak_l3_recovered,bench_tile_overhead_cycles,24
 halfbeak_l3_recovered,bench_tiles,72
 halfbeak_l3_recovered,bench_workload_end_ns,117566
 halfbeak_l3_recovered,bench_workload_start_ns,72112
-halfbeak_l3_recovered,cell_area_um2,4192.61
+halfbeak_l3_recovered,cell_area_um2,4242.5
 halfbeak_l3_recovered,core_area_um2,17881.1
 halfbeak_l3_recovered,die_area_um2,18175.3
-halfbeak_l3_recovered,excepted_endpoints,1018
-halfbeak_l3_recovered,exceptions,19
-halfbeak_l3_recovered,hold_slack_ns,0.015629
+halfbeak_l3_recovered,excepted_endpoints,1234
+halfbeak_l3_recovered,exceptions,21
+halfbeak_l3_recovered,hold_slack_ns,0.012521
 halfbeak_l3_recovered,max_delays_ns,15.889
+halfbeak_l3_recovered,multicycles,3
 halfbeak_l3_recovered,period_ns,0.889
-halfbeak_l3_recovered,power_mw,52.4963
-halfbeak_l3_recovered,setup_slack_ns,0.011431
-halfbeak_l3_recovered,synth_cells,20969
-halfbeak_l3_recovered,timed_endpoints,23643
-halfbeak_l3_recovered,wire_length_um,156537
+halfbeak_l3_recovered,power_mw,52.7076
+halfbeak_l3_recovered,setup_slack_ns,0.01053
+halfbeak_l3_recovered,synth_cells,21143
+halfbeak_l3_recovered,timed_endpoints,23782
+halfbeak_l3_recovered,wire_length_um,159243
 halfbeak_lp,bench_cycles,37283
 halfbeak_lp,bench_idle_end_ns,107158
 halfbeak_lp,bench_idle_start_ns,105380
@@ -268,19 +270,19 @@ halfbeak_mbist,bench_tile_overhead_cycles,24
 halfbeak_mbist,bench_tiles,72
 halfbeak_mbist,bench_workload_end_ns,105255
 halfbeak_mbist,bench_workload_start_ns,72112
-halfbeak_mbist,cell_area_um2,5314.61
+halfbeak_mbist,cell_area_um2,5369.11
 halfbeak_mbist,core_area_um2,22027.2
 halfbeak_mbist,die_area_um2,22353.6
 halfbeak_mbist,excepted_endpoints,1018
 halfbeak_mbist,exceptions,19
-halfbeak_mbist,hold_slack_ns,0.011275
+halfbeak_mbist,hold_slack_ns,0.011122
 halfbeak_mbist,max_delays_ns,15.889
 halfbeak_mbist,period_ns,0.889
-halfbeak_mbist,power_mw,67.5784
-halfbeak_mbist,setup_slack_ns,0.10439
-halfbeak_mbist,synth_cells,28174
+halfbeak_mbist,power_mw,67.7732
+halfbeak_mbist,setup_slack_ns,0.050424
+halfbeak_mbist,synth_cells,28366
 halfbeak_mbist,timed_endpoints,29123
-halfbeak_mbist,wire_length_um,208266
+halfbeak_mbist,wire_length_um,211204
 halfbeak_mbist_mask,bench_cycles,37283
 halfbeak_mbist_mask,bench_idle_end_ns,107158
 halfbeak_mbist_mask,bench_idle_start_ns,105380
@@ -299,20 +301,20 @@ halfbeak_mbist_mask,bench_tile_overhead_cycles,21
 halfbeak_mbist_mask,bench_tiles,72
 halfbeak_mbist_mask,bench_workload_end_ns,105255
 halfbeak_mbist_mask,bench_workload_start_ns,72112
-halfbeak_mbist_mask,cell_area_um2,5314.61
+halfbeak_mbist_mask,cell_area_um2,5369.11
 halfbeak_mbist_mask,core_area_um2,22027.2
 halfbeak_mbist_mask,die_area_um2,22353.6
 halfbeak_mbist_mask,excepted_endpoints,1018
 halfbeak_mbist_mask,exceptions,19
-halfbeak_mbist_mask,hold_slack_ns,0.012196
+halfbeak_mbist_mask,hold_slack_ns,0.011122
 halfbeak_mbist_mask,mask_frac_zero_share,0.850991
 halfbeak_mbist_mask,max_delays_ns,15.889
 halfbeak_mbist_mask,period_ns,0.889
-halfbeak_mbist_mask,power_mw,51.264
-halfbeak_mbist_mask,setup_slack_ns,0.010548
-halfbeak_mbist_mask,synth_cells,28174
+halfbeak_mbist_mask,power_mw,51.3591
+halfbeak_mbist_mask,setup_slack_ns,0.010173
+halfbeak_mbist_mask,synth_cells,28366
 halfbeak_mbist_mask,timed_endpoints,29123
-halfbeak_mbist_mask,wire_length_um,208266
+halfbeak_mbist_mask,wire_length_um,211204
 halfbeak_mbist_recovered,bench_cycles,37283
 halfbeak_mbist_recovered,bench_idle_end_ns,107158
 halfbeak_mbist_recovered,bench_idle_start_ns,105380
@@ -331,19 +333,19 @@ halfbeak_mbist_recovered,bench_tile_overhead_cycles,24
 halfbeak_mbist_recovered,bench_tiles,72
 halfbeak_mbist_recovered,bench_workload_end_ns,105255
 halfbeak_mbist_recovered,bench_workload_start_ns,72112
-halfbeak_mbist_recovered,cell_area_um2,5314.61
+halfbeak_mbist_recovered,cell_area_um2,5369.11
 halfbeak_mbist_recovered,core_area_um2,22027.2
 halfbeak_mbist_recovered,die_area_um2,22353.6
 halfbeak_mbist_recovered,excepted_endpoints,1018
 halfbeak_mbist_recovered,exceptions,19
-halfbeak_mbist_recovered,hold_slack_ns,0.012196
+halfbeak_mbist_recovered,hold_slack_ns,0.011122
 halfbeak_mbist_recovered,max_delays_ns,15.889
 halfbeak_mbist_recovered,period_ns,0.889
-halfbeak_mbist_recovered,power_mw,67.5152
-halfbeak_mbist_recovered,setup_slack_ns,0.010548
-halfbeak_mbist_recovered,synth_cells,28174
+halfbeak_mbist_recovered,power_mw,67.7304
+halfbeak_mbist_recovered,setup_slack_ns,0.010173
+halfbeak_mbist_recovered,synth_cells,28366
 halfbeak_mbist_recovered,timed_endpoints,29123
-halfbeak_mbist_recovered,wire_length_um,208266
+halfbeak_mbist_recovered,wire_length_um,211204
 halfbeak_mbist_test,bench_cycles,37283
 halfbeak_mbist_test,bench_idle_end_ns,107158
 halfbeak_mbist_test,bench_idle_start_ns,105380
@@ -362,21 +364,21 @@ halfbeak_mbist_test,bench_tile_overhead_cycles,24
 halfbeak_mbist_test,bench_tiles,72
 halfbeak_mbist_test,bench_workload_end_ns,105255
 halfbeak_mbist_test,bench_workload_start_ns,72112
-halfbeak_mbist_test,cell_area_um2,5314.61
+halfbeak_mbist_test,cell_area_um2,5369.11
 halfbeak_mbist_test,core_area_um2,22027.2
 halfbeak_mbist_test,die_area_um2,22353.6
 halfbeak_mbist_test,excepted_endpoints,1018
 halfbeak_mbist_test,exceptions,19
-halfbeak_mbist_test,hold_slack_ns,0.012196
+halfbeak_mbist_test,hold_slack_ns,0.011122
 halfbeak_mbist_test,max_delays_ns,15.889
-halfbeak_mbist_test,mbist_window_macro_energy_pj,111848
+halfbeak_mbist_test,mbist_window_macro_energy_pj,111933
 halfbeak_mbist_test,mbist_window_share,0.448214
 halfbeak_mbist_test,period_ns,0.889
-halfbeak_mbist_test,power_mw,52.8667
-halfbeak_mbist_test,setup_slack_ns,0.010548
-halfbeak_mbist_test,synth_cells,28174
+halfbeak_mbist_test,power_mw,53.0057
+halfbeak_mbist_test,setup_slack_ns,0.010173
+halfbeak_mbist_test,synth_cells,28366
 halfbeak_mbist_test,timed_endpoints,29123
-halfbeak_mbist_test,wire_length_um,208266
+halfbeak_mbist_test,wire_length_um,211204
 halfbeak_recovered,bench_cycles,37283
 halfbeak_recovered,bench_idle_end_ns,107158
 halfbeak_recovered,bench_idle_start_ns,105380
