@@ -17,7 +17,10 @@ recovery, and r07 the release run of both. Runs r09 and r10 are the
 closure and the recovery of the 1.25 GHz grade, and r11 the release run of
 both grades. Rows 16 to 20 cover the tile-counter ECO (runs r13 to r15),
 rows 21 to 24 the three-lane derivative (runs r16 to r19), and rows 25 to
-28 the clamp count of release 1.4 (runs r20 to r23).
+28 the clamp count of release 1.4 (runs r20 to r23), whose metal-only ECO
+runs at commit fecb309; from release 1.7 the three-lane engine is laid out
+anew with the count in its gates. Rows 7 and S2 name the reset pulse run
+of release 1.7 (runs r33 and r34).
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +86,14 @@ rows 21 to 24 the three-lane derivative (runs r16 to r19), and rows 25 to
        reaches the output registers, and old beats leave after release.
      - high
      - Every clock gate is held open in reset, and ``edge_tready`` and
-       ``pix_tvalid`` are forced low by the asynchronously asserted reset.
-     - bench ``test=reset_core``; ``make reset-xsim`` on both routed
-       netlists; r05, r06, r07
+       ``pix_tvalid`` are forced low by the asynchronously asserted reset,
+       held until the clocked reset has been released too.
+     - bench ``test=reset_core``; bench ``test=reset_pulse`` (four ``rst_n``
+       pulses with no ``clk`` edge inside, with beats waiting, an edge
+       buffer free and a tile offered from the first edge after release),
+       which fails on the sources of releases 1.4 and 1.6 (``make
+       l3-reset-pulse-fails``, ``make mbist-reset-pulse-fails``); ``make
+       reset-xsim`` on both routed netlists; r05, r06, r07, r33, r34
    * - 8
      - The pixel output budget looked too small for the clock tree's
        insertion delay.
@@ -132,10 +140,12 @@ rows 21 to 24 the three-lane derivative (runs r16 to r19), and rows 25 to
        between its error bit and its write enable.
      - high
      - The asynchronously asserted reset only forces the port handshakes
-       low; resets, gate enables and the in-reset flag come from a copy
-       asserted and released on the clock. ``presetn`` is treated the same.
-     - bench ``test=reset_phase``, and ``test=reset_core`` (six resets of an
-       idle engine within 2 ps of a clock edge, tables read back); r05, r07
+       low, until the clocked copy has been released too; resets, gate
+       enables and the in-reset flag come from a copy asserted and released
+       on the clock. ``presetn`` is treated the same.
+     - bench ``test=reset_phase``, ``test=reset_core`` (six resets of an
+       idle engine within 2 ps of a clock edge, tables read back) and
+       ``test=reset_pulse`` (row 7); r05, r07, r33, r34
    * - S3
      - Stopping is undefined for tiles already accepted or half received,
        and a half-received tile can keep the engine from ever being idle.

@@ -125,7 +125,8 @@ synchronizers (``u_rst_sync_core`` for ``rst_n``, and ``u_rst_sync_apb`` and
 ``u_rst_sync_apb_core`` for ``presetn`` on each clock). In each, a first
 pair of flops is cleared at once and only forces the port handshakes low
 (``edge_tready``, ``pix_tvalid``, ``apb_pready``). Every other register is
-reset from a second pair, on the clock, two cycles later. The clock must run
+reset from a second pair, on the clock, two cycles later, and the handshakes
+stay low until that pair has been released too. The clock must run
 while a reset is asserted, and the core is released 3 to 4 ``clk`` cycles
 after ``rst_n`` rises. The edge sorter and the comparator must be reset with
 ``rst_n`` (interface specification, Resets).
@@ -777,7 +778,8 @@ A test holds ``BUSY`` for 11,267 ``clk`` cycles, 10.02 us at 889 ps: 5,120
 cycles for the eight table macros at once, 6,140 for the two edge buffers
 and 7 for the last compares. A core reset stops it and clears the result;
 ``presetn`` alone does not. After scan shift the result means nothing
-until a core reset, and the tables must be loaded again.
+until ``rst_n`` and ``presetn`` have both been asserted, and the tables must
+be loaded again.
 
 Power during the test
 ---------------------
@@ -860,6 +862,57 @@ The spare islands are release 1.5's, listed in
 ``views/mbist/halfbeak_mbist_spare_cells.tsv``. The BIST's controller is
 clocked only while a test runs or starts, through a clock gate of its own.
 
+
+Release 1.7: the reset synchronizers' mend
+==========================================
+
+Release 1.7 hands over both engines again, each laid out anew from a source
+whose reset synchronizers hold the port handshakes low until the clocked
+reset copy has been released too (interface specification, Resets). The
+four-lane engine is ``halfbeak_mbist`` and the three-lane engine
+``halfbeak_l3``, which now carries release 1.4's clamp count in its own
+gates. Releases 1.1 to 1.6 keep the fault, so a chip must take release
+1.7's views and chain lists.
+
+What the chip sees
+------------------
+
+After a core reset, ``edge_tready`` and ``pix_tvalid`` stay low until the
+core is released, 3 to 4 ``clk`` cycles after ``rst_n`` rises, also after a
+pulse that holds no rising ``clk`` edge. After ``presetn``,
+``apb_pready`` stays low until the APB side's clocked copy is released,
+3 to 4 ``pclk`` cycles after ``presetn`` rises, so an access that starts
+then sees wait states. Registers, ports, port budgets, clocks, modes,
+outline, pins and the M8/M9 grid are those of release 1.6 and release 1.4
+(``make check-abstract`` with ``GRADE=mbist`` and ``GRADE=l3``), and the
+spare islands stand where they stood, every spare free.
+
+Views
+-----
+
+The four-lane engine's views are in ``views/mbist/`` and the three-lane
+engine's in ``views/l3/``, with the chain lists written with each layout
+(``build/mbist/flow/results/asap7/halfbeak/base/scan_chains.tsv`` and
+``build/l3/flow/results/asap7/halfbeak/base/scan_chains.tsv``).
+``views/l3/eco1/`` keeps release 1.4's views, against which the three-lane
+engine's abstract is checked. The arcs that moved most, at SS, from the
+first points of each table:
+
+================================  ===============  ===============  ===============  ===============
+Arc (SS)                          1.6, four-lane   1.7, four-lane   1.4, three-lane  1.7, three-lane
+================================  ===============  ===============  ===============  ===============
+``clk`` insertion, max            261 to 277 ps    280 to 299 ps    333 to 344 ps    251 to 264 ps
+``clk`` insertion, min            180 to 190 ps    160 to 166 ps    179 ps           134 to 137 ps
+``pix_tready`` setup              102 to 114 ps    67 to 92 ps      40 to 66 ps      139 to 148 ps
+``edge_*`` setup                  -80 to 78 ps     -58 to 101 ps    -96 to 71 ps     -74 to 115 ps
+``edge_*`` hold                   128 to 154 ps    102 to 136 ps    148 to 165 ps    126 to 143 ps
+``rst_n`` setup                   57 to 66 ps      16 ps            53 to 80 ps      46 to 62 ps
+================================  ===============  ===============  ===============  ===============
+
+At FF the four-lane engine's ``clk`` insertion is 180 to 192 ps against
+151 to 156 ps, and the three-lane engine's 143 to 147 ps against 183 to
+188 ps. The chip must balance its trees to the new figures; every port
+meets its budget with the blocks' own constraints (sign-off ``slack``).
 
 Estimates
 =========

@@ -164,9 +164,10 @@ may also end with one after its records. ``edge_tuser`` is ignored on beats
 without ``edge_tlast``.
 
 A tile holds at most 256 records. Of a longer tile the first 256 records are
-rendered; the rest, up to ``edge_tlast``, are accepted and dropped. The tile
-then sets ``STATUS.OVERLONG`` and increments ``OVERLONG_COUNT`` once. A
-closing beat with ``edge_tuser`` carries no record, so 256 records followed by
+rendered; the rest, up to ``edge_tlast``, are accepted and dropped. Once the
+tile's ``edge_tlast`` beat is accepted, it sets ``STATUS.OVERLONG`` and
+increments ``OVERLONG_COUNT`` once. Both change 2 ``clk`` cycles after that
+beat. A closing beat with ``edge_tuser`` carries no record, so 256 records followed by
 one are not over-long.
 
 Rendering
@@ -336,6 +337,7 @@ writes.
 ``STATUS.IDLE`` is 1 when ``RUN`` is 0 and the engine holds no tile: none is
 partly received, waiting, rendering or in the output FIFO, and ``pix_tvalid``
 is low. In the memory BIST revision it is also 0 while a memory test runs.
+``IDLE`` is registered and follows these conditions one ``clk`` cycle late.
 Writing 1 to ``STATUS.OVERLONG`` clears it and ``OVERLONG_COUNT``.
 
 ``TILE_COUNT`` counts the tiles whose last beat has been accepted
@@ -397,7 +399,8 @@ An access gets ``apb_pslverr`` with no effect and read data 0 when:
 - it reads ``TABLE_RDATA_LO`` with ``LANE`` at or above the number of lanes;
 - the core is in reset (``rst_n`` low, or its synchronizer not yet released).
 
-Writes to read-only registers and fields are ignored without an error.
+Writes to read-only registers and fields are ignored without an error,
+except that an idle-only one is refused as above while ``STATUS.IDLE`` is 0.
 
 Memory test registers
 ---------------------
@@ -540,7 +543,8 @@ A test holds ``BUSY`` for 11,267 ``clk`` cycles, 10.0 us at 889 ps. It
 overwrites every word of all ten macros, so the tables hold test patterns
 afterwards, whether the test passed or not, and software must load them
 again before it renders. The edge buffers need nothing, since every tile
-writes the words that it uses. ``GAIN`` and ``OFFSET`` keep their values.
+writes the words that it uses. ``GAIN``, ``OFFSET``, ``TABLE_ADDR`` and the
+staging and holding registers keep their values.
 
 Software runs a test as follows:
 
@@ -644,9 +648,11 @@ its own. The asynchronously asserted copy only forces the port handshakes
 low; every other register is reset by a copy that is both asserted and
 released on the clock, two cycles after the first. This keeps a reset edge
 close to a clock edge from glitching a closed clock gate or splitting one
-table write between its error bit and its write enable. The clock must run
-while a reset is asserted; a reset pulse of any width is stretched to at least
-two cycles inside.
+table write between its error bit and its write enable. The handshakes stay
+low until the clocked copy has been released too, so even a pulse with no
+clock edge inside it resets every register before a handshake can rise
+again. The clock must run while a reset is asserted; a reset pulse of any
+width is stretched to at least two cycles inside.
 
 .. list-table::
    :header-rows: 1
@@ -689,9 +695,9 @@ clock gate is open and the macros' pin registers carry chain data, so the
 macros are written, and the test controller's flops shift with the chains.
 The controller takes no functional input from ``scan_en``, so nothing marks
 a test as stopped, and ``MBIST_STATUS`` can read ``DONE`` without ``FAIL``
-for a test that never ran. After shift, software must reset the core
-before it reads ``MBIST_STATUS`` or starts a test, and load the tables
-again before it renders.
+for a test that never ran. After shift, ``rst_n`` and ``presetn`` must both be
+asserted before software reads ``MBIST_STATUS`` or starts a test, and the
+tables must be loaded again before the engine renders.
 
 Timing
 ======
@@ -700,7 +706,8 @@ With ``pix_tready`` high a tile's overhead is the time from its render start
 to its last accepted beat, less 16E cycles (22E with three lanes). Its render
 start is the later of the cycle after its last beat is accepted and the end of
 the previous tile's issue time, where a tile's issue time is 16E cycles (22E)
-from its render start, or 16 (22) cycles for an empty tile. An empty tile's
+from its render start, or 16 cycles for an empty tile, with either lane
+count. An empty tile's
 overhead counts from the later of its render start and the previous tile's
 last beat, since its beats must follow those. The overhead is at most 29
 cycles for every tile, empty or not.
@@ -718,7 +725,7 @@ those above; what software and the chip see differently is this:
   ``TABLE_RDATA_LO`` with ``LANE`` = 3 gets ``apb_pslverr`` and read
   data 0;
 - with ``pix_tready`` high a tile of E records takes 22E cycles of
-  rendering, 16 (22) for an empty tile's issue time as above, and the
+  rendering, 16 cycles for an empty tile, with either lane count, and the
   overhead beyond 22E is at most 29 cycles; the engine sends the same
   pixels, four to a beat;
 - ``TILE_COUNT`` counts as in the four-lane engine;

@@ -280,13 +280,16 @@ raised stays high until the request falls. A core reset can therefore
 neither hang the bus nor report an error for a write that was done.
 
 Each reset synchronizer has two stages. The first pair of flops is cleared
-asynchronously and releases on the clock; its output only forces the port
+asynchronously and releases on the clock; its output forces the port
 handshakes (``edge_tready``, ``pix_tvalid``, ``apb_pready``) low, at once. A
 second pair of plain flops takes that output, so every synchronous reset,
 every clock gate's hold-open and the CSR's in-reset flag are asserted and
 released on the clock. An asynchronous edge just before a clock edge then
-can't change a clock gate's enable while its latch closes. In ``shift`` the
-first pair is bypassed by ``scan_mode``. Every other register has a
+can't change a clock gate's enable while its latch closes. The port copy is
+the AND of both pairs' outputs. A pulse with no clock edge inside it reaches
+the second pair only as the first pair releases, and the handshakes must not
+rise before the registers behind them have been reset. In ``shift`` the first
+pair is bypassed by ``scan_mode``, and the port copy is the pin. Every other register has a
 synchronous reset or none, so every functional flop maps to a scan flop
 (ASAP7's scan flops have no asynchronous reset).
 
@@ -1512,3 +1515,58 @@ In the tables' phase each table macro is clocked in every cycle and draws
 3.20 to 3.29 mW in its model, the edge buffers 0.13 mW of leakage. In the
 buffers' phase each edge buffer is clocked in 83.6% of the cycles and
 draws 2.71 mW, the tables 0.13 mW.
+
+Reset synchronizers' mend (release 1.7)
+=======================================
+
+A reset pulse with no clock edge inside it reached the clocked pair only as
+the asynchronous pair released, so the port copy rose one cycle before the
+registers behind the handshakes were reset. The port copy is now the AND
+of both pairs' outputs (Clocks, resets and modes), in all three
+synchronizers, and both handed-over engines are laid out anew from the
+mended source.
+
+Four-lane engine
+----------------
+
+``halfbeak_mbist`` keeps release 1.6's source, floorplan, flow and margins,
+with one addition after the clock tree. A row that ends at a macro's halo
+stops 0.3 um short of the M5 strap pair there, so the last 5 um or so of
+its rails reach the grid from one side only. The first layout put a leaf
+buffer of the ``clk`` tree on such a stub beside lane 0's odd table, and
+the static drop read 1.37% against the limit of 1.2% (run r33). The flow
+now moves every clock buffer on a stub inside the row's last strap before
+legalization (113 of them), and the drop came back to 0.87%.
+
+Three-lane engine
+-----------------
+
+Release 1.4's layout could not take the mend in metal only. Its path from
+``rst_n`` to ``pix_tvalid`` had no time left for a gate, and the clocked
+copy's flop sits 114 um west of the pixel port's gate, farther than the
+spare islands can carry it within the port's 445 ps output budget (run
+r33). ``halfbeak_l3`` is therefore laid out anew in the derivative's
+outline and floorplan, from the derivative's source with the clamp count's
+and the mend's patches, and the clamp count's logic is synthesized and
+placed with the rest. The spare islands come back with every spare free,
+and the abstract equals release 1.4's.
+
+Figures
+-------
+
+Both engines signed off in run r34, TT unless named:
+
+=====================================  ========================  ========================
+Figure                                 Four-lane, release 1.7    Three-lane, release 1.7
+=====================================  ========================  ========================
+Setup at SS, closed / handed off       +50.4 / +10.2 ps          +46.8 / +10.5 ps
+Hold, handed off                       +11.1 ps                  +12.5 ps
+Power, sustained workload              67.73 mW (limit 68.0)     52.71 mW
+Drop, sustained, worst rail            0.87%                     1.10%
+Leakage, macros included               1.2958 mW                 1.0359 mW
+Placed cells                           31,963                    25,111
+=====================================  ========================  ========================
+
+On the memory test the four-lane engine draws 53.01 mW over the tables'
+phase with 111,933 pJ of macro energy in the window, and on the mask
+workload 51.36 mW, of which the macros draw 38.65 mW.

@@ -9,8 +9,8 @@ r10 and for the second figure of runs r12 to r15; runs r16 to r18 are the
 three-lane derivative at 889 ps, and give the closed and the recovered
 layout's figures where there are two, runs r20 to r23 its clamp count, and
 runs r24 to r28 the four-lane engine's release 1.2 layout and its
-lower-power revision, and runs r29 and r30 the memory BIST revision, at
-889 ps) with 27 ps setup uncertainty and 5%
+lower-power revision, runs r29 to r32 the memory BIST revision, and runs
+r33 to r35 release 1.7's engines, at 889 ps) with 27 ps setup uncertainty and 5%
 derates. Overflow is the global
 router's count of edges short of tracks, and DRC the router's and the
 kit's deck's markers. Area is the netlist's cell and macro area in um2. A
@@ -301,6 +301,36 @@ typical-only view and are estimates.
      - 0
      - 0
      - as r31
+   * - r33
+     - reset synchronizers' mend: three-lane engine in metal only on
+       release 1.4's spares (two tries timed, ``rst_n`` to ``pix_tvalid``
+       -71.9 and -1.9 ps, clocked copy to ``pix_tvalid`` -181.4 ps), then
+       both engines laid out anew; four-lane drop 1.37%, then 0.87% with
+       clock buffers off the rail stubs
+     - -71.9, -1.9 (metal only); +50.4, +10.2 (four-lane); +46.8, +10.5
+       (three-lane)
+     - -
+     - +11.1 (four-lane), +12.5 (three-lane)
+     - 0
+     - 0
+     - 12,391 (5,369 cells, 7,022 macros) four-lane; 9,860 (4,243
+       cells, 5,617 macros) three-lane
+   * - r34
+     - release 1.7, ``make signoff SIGNOFF_ARGS=--record`` in the working tree of bf60421 with run r33's layouts: SIGNOFF PASS on all six configurations
+     - as r33
+     - 0
+     - as r33
+     - 0
+     - 0
+     - as r33
+   * - r35
+     - release run of release 1.7 (clean clone of 2d5d236, empty HOME)
+     - as r33
+     - 0
+     - as r33
+     - 0
+     - 0
+     - as r33
 
 Records:
 
@@ -375,3 +405,6 @@ Records:
 - ``r30_mbist_signoff.rst``: runs r30 to r32, sign-off of the memory BIST
   revision, its record and its release run, power by phase and the
   project's own checks
+- ``r33_reset_mend.rst``: runs r33 to r35, the reset synchronizers' mend,
+  the metal-only tries on the three-lane engine, both new layouts, the
+  rail stubs' drop, the record and the release run
