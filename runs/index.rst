@@ -324,7 +324,8 @@ typical-only view and are estimates.
      - 0
      - as r33
    * - r35
-     - release run of release 1.7 (clean clone of 2d5d236, empty HOME)
+     - release run of release 1.7 (clean clone of 2d5d236, empty HOME):
+       SIGNOFF PASS under the release bars on all six
      - as r33
      - 0
      - as r33

@@ -144,7 +144,21 @@ r35
 ===
 
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 2d5d236
-with empty ``build/`` and HOME.
+with empty ``build/`` and HOME, in 104 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS halfbeak_mbist: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS halfbeak_mbist_recovered: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS halfbeak_mbist_test: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS halfbeak_mbist_mask: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS halfbeak_l3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS halfbeak_l3_recovered: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.2's and release 1.5's layouts were held to their digests, the
+project's own checks passed on the four routed netlists, and the DEFs
+equal run r33's (four-lane ``fc128c8249fc`` closed and ``2f5afb9b144d``
+recovered, three-lane ``5c7ae1e12ca3`` and ``118a8a7a517e``).
 
 Not checked here
 ================
