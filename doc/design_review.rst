@@ -88,12 +88,12 @@ of release 1.7 (runs r33 and r34).
      - Every clock gate is held open in reset, and ``edge_tready`` and
        ``pix_tvalid`` are forced low by the asynchronously asserted reset,
        held until the clocked reset has been released too.
-     - bench ``test=reset_core``; bench ``test=reset_pulse`` (four ``rst_n``
-       pulses with no ``clk`` edge inside, with beats waiting, an edge
-       buffer free and a tile offered from the first edge after release),
-       which fails on the sources of releases 1.4 and 1.6 (``make
-       l3-reset-pulse-fails``, ``make mbist-reset-pulse-fails``); ``make
-       reset-xsim`` on both routed netlists; r05, r06, r07, r33, r34
+     - bench ``test=reset_core``; bench ``test=order +then_reset_pulse``
+       (four ``rst_n`` pulses with no ``clk`` edge inside, with beats
+       waiting, an edge buffer free and a tile offered from the first edge
+       after release), which fails on the sources of releases 1.4 and 1.6
+       (``make l3-reset-pulse-fails``, ``make mbist-reset-pulse-fails``);
+       ``make reset-xsim`` on both routed netlists; r05, r06, r07, r33, r34
    * - 8
      - The pixel output budget looked too small for the clock tree's
        insertion delay.
@@ -145,7 +145,7 @@ of release 1.7 (runs r33 and r34).
        on the clock. ``presetn`` is treated the same.
      - bench ``test=reset_phase``, ``test=reset_core`` (six resets of an
        idle engine within 2 ps of a clock edge, tables read back) and
-       ``test=reset_pulse`` (row 7); r05, r07, r33, r34
+       ``test=order +then_reset_pulse`` (row 7); r05, r07, r33, r34
    * - S3
      - Stopping is undefined for tiles already accepted or half received,
        and a half-received tile can keep the engine from ever being idle.
